@@ -17,6 +17,11 @@ sdc = ["constraints/ccu_bank.scan_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Every SRAM counts its full-rate 3 mW. The fakeram's Liberty gives 2.42 mW an instance on the workload run
+# (9.69 mW for four, sign-off power of bank run 7), and this figure is added to it.
+[power]
+macro_mw.fakeram_256x64 = 0.58
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,8 +26,10 @@ module ccu_tb;
   // ports
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // The resets start high and fall just after time zero, because the synchronizers' asynchronous clear
+  // acts on an edge in simulation and must act from any start state of the flip-flops.
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic s_axis_tvalid = 1'b0;
   logic s_axis_tready;
   logic [127:0] s_axis_tdata = '0;
@@ -695,6 +697,7 @@ module ccu_tb;
     end
     order.shuffle();
     model = new();
+    #0.001;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(RESET_NS + 10.0);

@@ -39,7 +39,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Each SRAM gets a buffer of its own beside its clk pin, fed from the input net of the nearest leaf
-# buffer, so that it sees about the arrival of its neighbouring registers.
+# buffer, so that it sees about the arrival of its neighbouring registers. A BUFx4 drives the 25 fF
+# pin within the slew limit, and a BUFx12 there made the partition's worst static drop.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "no leaf buffers of the clock tree"
 }
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""

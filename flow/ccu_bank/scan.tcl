@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_placement -density $place_density
 set channel [open [stage_report scan_chains.rpt] w]
 puts $channel [format "%-6s %6s  %s" chain flops "first, last"]
-foreach chain [stitch_scan_chains $flops $scan_chains $scan_in_port $scan_out_port $scan_band $chain_end_excluded] {
+foreach chain [stitch_scan_chains $flops $scan_chains $scan_in_port $scan_out_port $scan_band $chain_end_excluded $chain_ends] {
   lassign $chain index length first last
   puts [format "scan chain %d: %d flops, %s .. %s" $index $length $first $last]
   puts $channel [format "%-6d %6d  %s, %s" $index $length $first $last]

@@ -28,6 +28,8 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# Each SRAM draws its 3 mW through its M4 bars, so the straps over it are four times denser than the core's.
+set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3}
 set supply_pin_layer M6
 
 # scan
@@ -38,6 +40,8 @@ set scan_out_port scan_out
 set scan_band 5.0
 # a synchronizer's first stage never starts or ends a chain
 set chain_end_excluded {*sync*first*}
+# each chain ends on a register that reset clears, so that scan_out is known after reset
+set chain_ends {bank_rst_q* u_init.ready*}
 
 # placement
 set place_density 0.62

@@ -108,11 +108,21 @@ proc flop_location {flop} {
 
 # Flops are split into chains by x, and each chain runs in bands of band_height from the top edge down,
 # alternating direction, so that a chain starts and ends near the ports on the top edge.
-proc stitch_scan_chains {flops chains scan_in scan_out band_height excluded} {
+# Chain i ends on the flop that matches the i-th of ends, so that scan_out follows a reset register.
+proc stitch_scan_chains {flops chains scan_in scan_out band_height excluded {ends {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set band [expr {round($band_height * $dbu)}]
+  set last {}
+  foreach pattern $ends {
+    set matched [lsearch -all -inline -glob [lmap flop $flops {$flop getName}] $pattern]
+    if {[llength $matched] != 1} {
+      error "chain end pattern $pattern matches [llength $matched] flops"
+    }
+    lappend last [[ord::get_db_block] findInst [lindex $matched 0]]
+  }
   set ordered {}
   foreach flop $flops {
+    if {$flop in $last} continue
     lassign [flop_location $flop] x y
     lappend ordered [list $x $y $flop]
   }
@@ -135,6 +145,9 @@ proc stitch_scan_chains {flops chains scan_in scan_out band_height excluded} {
       set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
     }
     set sequence [move_off_ends $sequence $excluded]
+    if {$chain < [llength $last]} {
+      lappend sequence [lindex $last $chain]
+    }
     set previous [port_net "$scan_in\[$chain\]"]
     foreach flop $sequence {
       connect_pin $flop SI $previous
