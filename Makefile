@@ -118,6 +118,9 @@ clean-bank:
 
 -include flow/ccu_top/ccu_top.mk
 
+# own sign-off checks
+include $(wildcard scripts/*.mk)
+
 # verification
 SIGNOFF_J := -j 12
 CHECKS := scripts/run_checks.sh
@@ -129,23 +132,23 @@ model:
 
 bench:
 	$(CHECKS) \
-	  "bench-top=signoff run signoff/ccu_top.toml $(SIGNOFF_J) --only lock,design,bench,mutants --out build/ci/bench_top" \
-	  "bench-bank=signoff run signoff/ccu_bank.toml $(SIGNOFF_J) --only lock,design,bench,mutants --out build/ci/bench_bank" \
+	  "bench-top=signoff run signoff/ccu_top.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_top" \
+	  "bench-bank=signoff run signoff/ccu_bank.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_bank" \
 	  "ring-chain=$(MAKE) -C tests ring_chain"
 
 test: bench
 
 ci:
 	$(CHECKS) \
-	  "bench-top=signoff run signoff/ccu_top.toml $(SIGNOFF_J) --only lock,design,bench,mutants --out build/ci/bench_top" \
-	  "bench-bank=signoff run signoff/ccu_bank.toml $(SIGNOFF_J) --only lock,design,bench,mutants --out build/ci/bench_bank" \
+	  "bench-top=signoff run signoff/ccu_top.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_top" \
+	  "bench-bank=signoff run signoff/ccu_bank.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_bank" \
 	  "ring-chain=$(MAKE) -C tests ring_chain" \
 	  "documents=for f in doc/*.rst runs/*.rst; do /usr/bin/python3 -m docutils --halt=warning $$f > /dev/null || exit 1; done" \
 	  "flow-bank=$(MAKE) place-bank" \
 	  "floorplan-check-bank=$(MAKE) check-bank" \
 	  "scan-flush-bank=$(MAKE) scan-flush-bank" \
 	  "early-bank=$(MAKE) early-bank" \
-	  "early-top=$(MAKE) early-top-synth"
+	  "early-top=$(MAKE) early-top-synth BANK_DATABASE=$(BANK)/5_place.odb BANK_SPEF="
 
 # the top's constraints on its synthesized netlist, as CI holds them
 .PHONY: early-top-synth
@@ -169,3 +172,34 @@ scan-flush-top: $(CHECK_TOP_DATABASE)
 
 reset-xsim-bank: $(CHECK_BANK_DATABASE)
 	scripts/reset_xsim.sh $(CHECK_BANK_DATABASE) build/checks/reset_xsim_bank
+
+# whole sign-off: both levels to GDS, the sign-off command at each level, then the project's own checks
+# The partition's run goes first, since the top's levels check reads it from build/signoff/ccu_bank.
+SIGNOFF_RUN_J := -j 8
+
+.PHONY: signoff signoff-bank signoff-top signoff-checks
+
+signoff:
+	$(MAKE) gds-bank gds-top
+	$(CHECKS) \
+	  "signoff-bank=$(MAKE) signoff-bank" \
+	  "signoff-top=$(MAKE) signoff-top" \
+	  "scan-flush-full=$(MAKE) scan-flush-full" \
+	  "reset-xsim-bank=$(MAKE) reset-xsim-bank CHECK_BANK_DATABASE=$(BANK)/8_final.odb" \
+	  "reset-xsim-top=$(MAKE) reset-xsim-top" \
+	  "clamp-xsim=$(MAKE) clamp-xsim" \
+	  "flat-timing=$(MAKE) flat-timing" \
+	  "level-metrics=$(MAKE) level-metrics" \
+	  "clock-slew=$(MAKE) clock-slew" \
+	  "ir-four-bank=$(MAKE) ir-final-top"
+
+# SIGNOFF OPEN exits 0, so only a last line of SIGNOFF PASS counts here
+signoff-bank:
+	@mkdir -p build/checks
+	signoff run $(BANK_TOML) $(SIGNOFF_RUN_J) | tee build/checks/signoff_bank.txt
+	tail -n 1 build/checks/signoff_bank.txt | grep -q '^SIGNOFF PASS'
+
+signoff-top:
+	@mkdir -p build/checks
+	signoff run signoff/ccu_top.toml $(SIGNOFF_RUN_J) | tee build/checks/signoff_top.txt
+	tail -n 1 build/checks/signoff_top.txt | grep -q '^SIGNOFF PASS'

@@ -17,21 +17,34 @@ set block [ord::get_db_block]
 # peak load of one event a cycle with no coalescing, every SRAM at 3 mW
 set_power_activity -global -activity 0.1
 set sram_mw 3.0
-set power_report [open $::env(TOP_BANK_POWER)]
-set bank_logic_mw ""
-while {[gets $power_report line] >= 0} {
-  if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
-    set bank_logic_mw [expr {$total * 1000}]
+if {[info exists ::env(BANK_SIGNOFF_REPORT)] && $::env(BANK_SIGNOFF_REPORT) ne ""} {
+  # the partition's own sign-off power on the workload run, SRAMs already at 3 mW each
+  package require json
+  set channel [open $::env(BANK_SIGNOFF_REPORT)]
+  set figures [dict get [json::json2dict [read $channel]] checks power figures]
+  close $channel
+  set bank_total_mw [dict get $figures power_mw value]
+  set bank_macro_mw [dict get $figures macro_power_mw value]
+  set bank_logic_mw [expr {$bank_total_mw - $bank_macro_mw}]
+  set bank_source "sign-off power of the routed bank on the workload run"
+} else {
+  set power_report [open $::env(TOP_BANK_POWER)]
+  set bank_logic_mw ""
+  while {[gets $power_report line] >= 0} {
+    if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
+      set bank_logic_mw [expr {$total * 1000}]
+    }
+    if {[regexp {^Macro\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage macro]} {
+      set bank_macro_mw [expr {$macro * 1000}]
+    }
   }
-  if {[regexp {^Macro\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage macro]} {
-    set bank_macro_mw [expr {$macro * 1000}]
+  close $power_report
+  if {$bank_logic_mw eq ""} {
+    error "no total in $::env(TOP_BANK_POWER)"
   }
+  set bank_logic_mw [expr {$bank_logic_mw - $bank_macro_mw}]
+  set bank_source "stated activity 0.1, placed bank"
 }
-close $power_report
-if {$bank_logic_mw eq ""} {
-  error "no total in $::env(TOP_BANK_POWER)"
-}
-set bank_logic_mw [expr {$bank_logic_mw - $bank_macro_mw}]
 set eight_bank_mw [expr {$bank_logic_mw + 4 * $sram_mw}]
 
 # banks 0 to 3 take twice the updates in four-bank mode, so their logic is counted twice
@@ -97,11 +110,23 @@ foreach net {VDD VSS} {
 }
 
 set report [open [file join $::env(TOP_REPORTS) ir_estimate.txt] w]
-puts $report [format "bank power: logic %.2f mW (stated activity 0.1, placed bank), SRAMs 4 x %.1f mW, eight-bank %.2f mW, four-bank %.2f mW" \
-  $bank_logic_mw $sram_mw $eight_bank_mw $four_bank_mw]
+puts $report [format "bank power: logic %.2f mW (%s), SRAMs 4 x %.1f mW, eight-bank %.2f mW, four-bank %.2f mW" \
+  $bank_logic_mw $bank_source $sram_mw $eight_bank_mw $four_bank_mw]
 puts $report [format "%-10s %-7s %9s %8s %8s" mode net drop_mv drop_pct limit_pct]
 foreach result $results {
   lassign $result mode net drop
   puts $report [format "%-10s %-7s %9.2f %8.2f %8.1f" $mode $net $drop [expr {100 * $drop / 1000 / $supply}] $share_pct]
 }
 close $report
+
+# a drop over the top's share fails the check
+set over {}
+foreach result $results {
+  lassign $result mode net drop
+  if {100 * $drop / 1000 / $supply > $share_pct} {
+    lappend over "$mode $net"
+  }
+}
+if {[llength $over]} {
+  error "static drop over the top's share of $share_pct% on [join $over {, }]"
+}

@@ -6,7 +6,8 @@ name = "fakeram_256x64"
 
 [files]
 synth = "build/ccu_top/1_synth.v"
-# odb and gds come once the top is routed; for `--early` the Makefile passes build/ccu_top/5_place.odb
+odb = "build/ccu_top/8_final.odb"
+gds = "build/ccu_top/ccu_top.gds"
 
 [[mode]]
 name = "eight_bank"
@@ -20,11 +21,11 @@ sdc = ["constraints/ccu_top.four_bank.sdc"]
 name = "scan_shift"
 sdc = ["constraints/ccu_top.scan_shift.sdc"]
 
-# views written by `make views-top` from the bank's placed database (estimates until the bank is routed);
-# gds to be added from the bank's routed GDS
+# views written by `make views-top` from the routed partition, one corner a session
 [[macro]]
 name = "ccu_bank"
 lef = "build/ccu_top/views/ccu_bank.lef"
+gds = "build/ccu_bank/ccu_bank.gds"
 lib = { slow = "build/ccu_top/views/ccu_bank_SS.lib", typical = "build/ccu_top/views/ccu_bank_TT.lib", fast = "build/ccu_top/views/ccu_bank_FF.lib" }
 
 # ports that the locked limits leave out of the functional modes (without these, sdc fails on driver,

@@ -5,7 +5,15 @@ foreach lib $::env(BANK_LIBS) {
 read_db $::env(BANK_DATABASE)
 read_sdc $::env(BANK_VIEW_SDC)
 source $::env(TOP_PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# the routed partition's extracted parasitics, or estimates on a placed one
+if {$::env(BANK_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(BANK_SPEF)
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(BANK_CORNER)
 write_timing_model -library_name ccu_bank_$corner -cell_name ccu_bank $::env(TOP_VIEWS)/ccu_bank_$corner.lib

@@ -9,8 +9,9 @@ TOP_NETLIST := $(TOP)/1_synth.v
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/ccu_top/config.mk \
   WORK_HOME=$(TOP)/orfs NUM_CORES=$(NUM_CORES) BANK_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS="$(ORFS_DONT_USE)"
 
-# the bank engineer's placed database: views from it are estimates until the bank is routed
-BANK_DATABASE ?= $(BANK)/5_place.odb
+# the routed partition and its extracted parasitics
+BANK_DATABASE ?= $(BANK)/8_final.odb
+BANK_SPEF ?= $(BANK)/8_final.spef
 
 # kit views, LVT first as in synthesis
 TOP_VT := L R SL
@@ -18,21 +19,24 @@ top_libs = $(foreach vt,$(TOP_VT),$(foreach family,AO INVBUF OA SIMPLE,$(firstwo
   $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 TOP_ENV := TOP_PLATFORM_DIR=$(TOP_PLATFORM) TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
   TOP_LEFS="$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/ccu_bank.lef" \
-  TOP_SLOW_LIBS="$(call top_libs,SS) $(TOP_VIEWS)/ccu_bank_SS.lib" TOP_REPORTS=$(TOP)/reports \
+  TOP_SLOW_LIBS="$(call top_libs,SS) $(TOP_VIEWS)/ccu_bank_SS.lib" TOP_FAST_LIBS="$(call top_libs,FF) $(TOP_VIEWS)/ccu_bank_FF.lib" \
+  TOP_REPORTS=$(TOP)/reports \
   TOP_BANK_POWER=$(TOP_VIEWS)/ccu_bank_power_SS.rpt
 
-.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top ir-top picture-top early-top clean-top
+.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-top gds-top ir-top ir-final-top \
+  picture-top early-top clean-top
 
 # partition views, one session a corner, from the bank's SDC less its driving cell
-views-top:
+# CI builds them from the placed partition with BANK_SPEF empty, as estimates.
+views-top: $(if $(BANK_SPEF),gds-bank,place-bank)
 	@mkdir -p $(TOP)/logs
-	$(STAGE) $(TOP_VIEWS)/ccu_bank.lef $(BANK_DATABASE) $(BANK_SDC) flow/ccu_top/bank_views.tcl -- \
+	$(STAGE) $(TOP_VIEWS)/ccu_bank.lef $(BANK_DATABASE) $(BANK_SPEF) $(BANK_SDC) flow/ccu_top/bank_views.tcl -- \
 	  $(MAKE) --no-print-directory do-views-top
 
 do-views-top:
 	@mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(BANK_SDC) > $(TOP_VIEWS)/ccu_bank.views.sdc
-	$(foreach corner,SS TT FF,env $(TOP_ENV) BANK_DATABASE=$(BANK_DATABASE) BANK_VIEW_SDC=$(TOP_VIEWS)/ccu_bank.views.sdc \
+	$(foreach corner,SS TT FF,env $(TOP_ENV) BANK_DATABASE=$(BANK_DATABASE) BANK_SPEF=$(BANK_SPEF) BANK_VIEW_SDC=$(TOP_VIEWS)/ccu_bank.views.sdc \
 	  BANK_CORNER=$(corner) BANK_LIBS="$(call top_libs,$(corner)) $(TOP_LIB_DIR)/fakeram_256x64.lib" TOP_VIEWS=$(TOP_VIEWS) \
 	  $(OPENROAD) -log $(TOP)/logs/views_$(corner).log flow/ccu_top/bank_views.tcl &&) true
 
@@ -74,12 +78,47 @@ place-top: scan-top
 	  env $(TOP_ENV) TOP_START=$(TOP)/4_scan.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/5_place.odb \
 	  $(OPENROAD) -log $(TOP)/logs/5_place.log flow/ccu_top/place.tcl
 
+# clock tree, routing and finish, both corners
+TOP_CORNER_TCL := flow/common/checks.tcl flow/common/netlist_report.tcl flow/ccu_bank/corners.tcl flow/ccu_top/corners.tcl
+
+cts-top: place-top
+	$(STAGE) $(TOP)/6_cts.odb $(TOP)/5_place.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_FF.lib $(TOP_CORNER_TCL) flow/ccu_top/cts.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/6_cts.odb \
+	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
+
+route-top: cts-top
+	$(STAGE) $(TOP)/7_route.odb $(TOP)/6_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/route.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/6_cts.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
+	  TOP_GRT_RESULT=$(TOP)/7_1_grt.odb $(OPENROAD) -log $(TOP)/logs/7_route.log flow/ccu_top/route.tcl
+
+# the partitions' GDS is merged in, and the fakeram stays an empty cell
+TOP_GDS_LIBS := $(BANK_GDS_LIBS) $(BANK)/ccu_bank.gds
+
+gds-top: route-top
+	$(STAGE) $(TOP)/8_final.odb $(TOP)/7_route.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/finish.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_route.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/8_final.odb TOP_DIR=$(TOP) \
+	  $(OPENROAD) -log $(TOP)/logs/8_final.log flow/ccu_top/finish.tcl
+	$(STAGE) $(TOP)/ccu_top.gds $(TOP)/8_final.def $(TOP)/klayout.lyt $(TOP_GDS_LIBS) -- \
+	  env GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=ccu_top -rd in_def=$(TOP)/8_final.def \
+	  -rd in_files="$(TOP_GDS_LIBS)" -rd seal_file= -rd out_file=$(TOP)/ccu_top.gds \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(TOP)/logs/8_gds.log
+
 # early static IR estimate of both rails
 ir-top: place-top
 	$(STAGE) $(TOP)/reports/ir_estimate.txt $(TOP)/5_place.odb flow/ccu_top/bumps.csv $(TOP_VIEWS)/ccu_bank_power_SS.rpt \
 	  scripts/ir_estimate.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_BUMPS=flow/ccu_top/bumps.csv \
 	  $(OPENROAD) -log $(TOP)/logs/ir_estimate.log scripts/ir_estimate.tcl
+
+# static IR of both rails on the routed top at the eight-bank and four-bank peaks, with the partitions'
+# power from their own sign-off run
+ir-final-top:
+	@mkdir -p build/checks/ir_final
+	env $(TOP_ENV) TOP_START=$(TOP)/8_final.odb TOP_BUMPS=flow/ccu_top/bumps.csv TOP_REPORTS=build/checks/ir_final \
+	  BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json \
+	  $(OPENROAD) -log build/checks/ir_final.log scripts/ir_estimate.tcl
+	cat build/checks/ir_final/ir_estimate.txt
 
 # layout picture of the placed top
 picture-top: place-top
