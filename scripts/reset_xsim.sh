@@ -17,27 +17,43 @@ fail() {
 }
 [ -f "$database" ] || fail "no database $database"
 
-# netlist
+# a testbench other than the bank's, its module named as its file
+testbench=${TESTBENCH:-$root/tests/reset_xsim_tb.sv}
+[ -f "$testbench" ] || fail "no testbench $testbench"
+
+# netlist of the partitions that the database holds as black boxes, cells renamed as in the written netlist
 start=$SECONDS
-env CHECK_DB="$database" CHECK_NETLIST="$out/design.v" openroad -exit -no_init -threads 3 -log "$out/netlist.log" \
-  "$root/scripts/scan_flush.tcl" > /dev/null || fail "netlist, see $out/netlist.log"
+partition_sources=()
+if [ -n "${PARTITION_NETLIST:-}" ]; then
+  [ -f "$PARTITION_NETLIST" ] || fail "no partition netlist $PARTITION_NETLIST"
+  sed -E 's/^ ([A-Za-z0-9]+_ASAP7_75t_)(L|SL) / \1R /' "$PARTITION_NETLIST" > "$out/partition.v"
+  partition_sources=("$out/partition.v")
+fi
+
+# netlist
+env CHECK_DB="$database" CHECK_NETLIST="$out/design.v" openroad -exit -no_init -threads 3 \
+  "$root/scripts/scan_flush.tcl" > "$out/netlist.log" 2>&1 || fail "netlist, see $out/netlist.log"
 if [ -n "$edit" ]; then
   cp "$out/design.v" "$out/design.unedited.v"
   sed -i -f "$edit" "$out/design.v"
   ! cmp -s "$out/design.v" "$out/design.unedited.v" || fail "$edit changed nothing"
 fi
 
-# cell models, flip-flop outputs delayed as in the scan flush
+# cell models, changed as in the scan flush
 mkdir -p "$out/cells"
-sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' \
+sed -E -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' \
+  -e '/\/\/ Additional timing gates/,/^\s*specify/{/^\s*(and|or|not|buf) \(/d}' \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/cells/seq.v"
 grep -q 'buf #0.05 (QN, int_fwire_IQN)' "$out/cells/seq.v" || fail "flip-flop output delay not set in the cell models"
+! grep -q 'adacond0, SE__bar' "$out/cells/seq.v" || fail "timing-check gates left in the cell models"
 
 # compile and run
-iverilog -g2012 -o "$out/reset_xsim.vvp" -s reset_xsim_tb \
-  "$root/tests/reset_xsim_tb.sv" "$out/design.v" "$root/tests/fakeram_256x64.sv" \
+bench=$(basename "$testbench" .sv)
+iverilog -g2012 -o "$out/reset_xsim.vvp" -s "$bench" \
+  "$testbench" "$out/design.v" "${partition_sources[@]}" "$root/tests/fakeram_256x64.sv" \
   "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$out/cells/seq.v" "$cells/empty.v" \
   > "$out/compile.log" 2>&1 || fail "compile, see $out/compile.log"
+echo "netlist and compile: $((SECONDS - start)) s" | tee -a "$out/result.log"
 vvp -n "$out/reset_xsim.vvp" | tee "$out/run.log"
 grep -q '^RESET XSIM PASS' "$out/run.log" || fail "see $out/run.log"
 ! grep -q 'FAIL' "$out/run.log" || fail "see $out/run.log"

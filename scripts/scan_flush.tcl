@@ -102,7 +102,26 @@ if {![info exists ::env(CHECK_CHAINS)]} {
   exit
 }
 
-# chains, traced backwards from each scan output through buffers and inverters
+# chains of the partition, as its own trace wrote them: scan port index, flip-flops, inversion parity
+set partition ""
+set partition_chains {}
+if {[info exists ::env(CHECK_PARTITION)] && $::env(CHECK_PARTITION) ne ""} {
+  set partition $::env(CHECK_PARTITION)
+  set source [open $::env(CHECK_PARTITION_TABLE)]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^(\d+) (\d+) ([01])$} $line -> index flops parity]} {
+      error "unparsed line in $::env(CHECK_PARTITION_TABLE): $line"
+    }
+    dict set partition_chains $index [list $flops $parity]
+  }
+  close $source
+  if {[dict size $partition_chains] == 0} {
+    error "no chains of $partition in $::env(CHECK_PARTITION_TABLE)"
+  }
+}
+set clamped [expr {[info exists ::env(CHECK_CLAMPED)] ? $::env(CHECK_CLAMPED) : ""}]
+
+# chains, traced backwards from each scan output through buffers, inverters, clamps and partitions
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -125,7 +144,17 @@ foreach inst [$block getInsts] {
 }
 
 set chains $::env(CHECK_CHAINS)
+if {$chains eq "all"} {
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+      lappend chains $index
+    }
+  }
+  set chains [lsort -integer $chains]
+}
 set traced 0
+set visits {}
 set table [open $::env(CHECK_CHAIN_TABLE) w]
 foreach chain $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -134,7 +163,10 @@ foreach chain $chains {
   }
   set net [$port getNet]
   set flops 0
+  set own 0
   set inversions 0
+  set clamps {}
+  set partitions {}
   set first ""
   while {1} {
     if {$net eq "NULL"} {
@@ -153,14 +185,35 @@ foreach chain $chains {
     set pin [[$driver getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "QN"} {
       incr flops
+      incr own
       incr inversions
       set first [$inst getName]
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUFx|HB\d)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match INV* $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match AND2x* $master] && [string match u_clamp_* [$inst getName]]} {
+      lappend clamps [$inst getName]
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq $partition && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+      if {![dict exists $partition_chains $index]} {
+        error "chain $chain: $pin of [$inst getName] is not in the chain table of $partition"
+      }
+      if {[dict exists $visits "[$inst getName] $index"]} {
+        error "chain $chain: $pin of [$inst getName] is already on chain [dict get $visits "[$inst getName] $index"]"
+      }
+      if {$chain in $clamped && [llength $clamps] != 1} {
+        error "chain $chain: no clamp between [$inst getName] and scan_out\[$chain\]"
+      }
+      dict set visits "[$inst getName] $index" $chain
+      lassign [dict get $partition_chains $index] length parity
+      incr flops $length
+      incr inversions $parity
+      lappend partitions "[$inst getName] chain $index"
+      set first "[$inst getName]/scan_in\[$index\]"
+      set net [[$inst findITerm "scan_in\[$index\]"] getNet]
     } else {
       error "chain $chain: [$inst getName] ($master) stands in the chain after $flops flip-flops"
     }
@@ -171,9 +224,18 @@ foreach chain $chains {
   if {$flops == 0} {
     error "chain $chain holds no flip-flop"
   }
+
+  # a chain of the switched row crosses into the always-on top through exactly one clamp
+  set expected_clamps [expr {$chain in $clamped ? 1 : 0}]
+  if {[llength $clamps] != $expected_clamps} {
+    error "chain $chain passes [llength $clamps] clamps ([join $clamps {, }]), $expected_clamps expected"
+  }
+
   puts $table "$chain $flops [expr {$inversions % 2}]"
-  puts [format "chain %d: %d flip-flops, %d inversions, first %s" $chain $flops $inversions $first]
-  incr traced $flops
+  puts [format "chain %d: %d flip-flops (%d in %s%s), inverted %d, first %s%s" $chain $flops $own $design \
+    [join [lmap part $partitions {string cat ", " $part}] ""] [expr {$inversions % 2}] $first \
+    [join [lmap clamp $clamps {string cat ", clamp " $clamp}] ""]]
+  incr traced $own
 }
 close $table
 
@@ -182,3 +244,21 @@ if {$traced != $scan_flops} {
   error "$traced flip-flops on chains $chains, $scan_flops SDFH in $design"
 }
 puts "scan flip-flops: $scan_flops, all on chains $chains"
+
+# every chain of every partition instance is on exactly one chain of the top
+if {$partition ne ""} {
+  set instances 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    incr instances
+    foreach index [dict keys $partition_chains] {
+      if {![dict exists $visits "[$inst getName] $index"]} {
+        error "chain $index of [$inst getName] is on no chain of $design"
+      }
+    }
+  }
+  if {$instances == 0} {
+    error "no instance of $partition in $design"
+  }
+  puts "$partition: $instances instances, each chain of each on one chain of $design"
+}

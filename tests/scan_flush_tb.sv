@@ -12,13 +12,14 @@ module scan_flush_tb;
   int chains;
   int index [MAX_CHAINS];
   int length [MAX_CHAINS];
+  int stop [MAX_CHAINS];
   int inverted [MAX_CHAINS];
   int compared [MAX_CHAINS];
   int mismatches [MAX_CHAINS];
   bit stream [MAX_CHAINS][MAX_CYCLES];
   int cycles;
   int seed;
-  int first_seed;
+  int chain_seed;
   int errors;
   int file;
   int fields;
@@ -45,7 +46,6 @@ module scan_flush_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    first_seed = seed;
     file = $fopen(table_name, "r");
     if (file == 0) begin
       $display("SCAN FLUSH FAIL: cannot open %s", table_name);
@@ -61,8 +61,9 @@ module scan_flush_tb;
         index[chains] = chain;
         length[chains] = flops;
         inverted[chains] = parity;
-        if (2 * flops + MARGIN > cycles) begin
-          cycles = 2 * flops + MARGIN;
+        stop[chains] = 2 * flops + MARGIN;
+        if (stop[chains] > cycles) begin
+          cycles = stop[chains];
         end
         chains = chains + 1;
       end else if (fields > 0) begin
@@ -76,19 +77,21 @@ module scan_flush_tb;
       $finish;
     end
 
-    // random stream for each chain
+    // random stream for each chain, seeded by its port so that it does not depend on the other chains run
     for (int c = 0; c < chains; c++) begin
       compared[c] = 0;
       mismatches[c] = 0;
+      chain_seed = seed + 1000003 * index[c];
       for (int n = 0; n < cycles; n++) begin
-        stream[c][n] = $random(seed);
+        stream[c][n] = $random(chain_seed);
       end
     end
 
-    // shift, then compare each output with the input of length cycles before
+    // Shift, then compare each output with the input of length cycles before. A chain that has
+    // unloaded its pattern takes zeros, which keeps its logic quiet while longer chains shift.
     for (int n = 0; n < cycles; n++) begin
       for (int c = 0; c < chains; c++) begin
-        scan_in[index[c]] = stream[c][n];
+        scan_in[index[c]] = n < stop[c] ? stream[c][n] : 1'b0;
       end
       #(HALF_PERIOD);
       clk = 1'b1;
@@ -101,7 +104,7 @@ module scan_flush_tb;
       ring_clk = 1'b0;
 `endif
       for (int c = 0; c < chains; c++) begin
-        if (n >= length[c] - 1) begin
+        if (n >= length[c] - 1 && n < stop[c]) begin
           expected = stream[c][n - length[c] + 1] ^ inverted[c][0];
           compared[c] = compared[c] + 1;
           if (scan_out[index[c]] !== expected) begin
@@ -123,7 +126,7 @@ module scan_flush_tb;
       end
     end
     if (errors == 0) begin
-      $display("SCAN FLUSH PASS: %0d chains, %0d shift cycles, seed %0d", chains, cycles, first_seed);
+      $display("SCAN FLUSH PASS: %0d chains, %0d shift cycles, seed %0d", chains, cycles, seed);
     end else begin
       $display("SCAN FLUSH FAIL: %0d of %0d chains", errors, chains);
     end

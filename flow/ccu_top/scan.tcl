@@ -106,15 +106,23 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
+# The last flip-flop must also be one that reset clears, mapped from a synchronous-reset register,
+# so that scan_out is known after reset.
+proc reset_register {name} {
+  return [string match {*$_SDFF*} $name]
+}
+
 proc stitch {chain names} {
   set block [ord::get_db_block]
-  set last [llength $names]
-  while {[foreign_input [lindex $names end]]} {
-    set names [linsert [lrange $names 0 end-1] end-1 [lindex $names end]]
-    if {[incr last -1] == 0} {
-      error "chain $chain has no flip-flop that can end it"
-    }
+  set index [llength $names]
+  while {[incr index -1] >= 0} {
+    set name [lindex $names $index]
+    if {![foreign_input $name] && [reset_register $name]} break
   }
+  if {$index < 0} {
+    error "chain $chain has no flip-flop that can end it"
+  }
+  set names [concat [lreplace $names $index $index] [list $name]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach name $names {
