@@ -357,8 +357,9 @@ No port accepts a transfer while the logic behind it is in reset.
 reset. Frames are ignored and ``ring_out_valid`` is low while the ring is
 in reset. The ring half leaves reset through a two-stage synchronizer, so
 the first byte of a frame is taken at the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises at the earliest, and a frame that
-starts earlier is ignored. Banks held in reset by ``CONTROL`` are not served, and events for
+``ring_clk`` after ``ring_rst_n`` rises at the earliest (the fourth where
+``ring_rst_n`` rises close to an edge), and a frame that starts earlier is
+ignored. Banks held in reset by ``CONTROL`` are not served, and events for
 them wait in the staging buffer, or are dropped in four-bank mode.
 
 Where requests meet

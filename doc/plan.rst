@@ -809,3 +809,12 @@ read without a reserved response slot                      backpressure
 flags taken from the discarded check                       errors
 injection over an uncorrectable word                       errors
 =========================================================  =====================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 134538a. The first whole sign-off runs of both
+levels and the own checks called for no RTL change: their misses lay in the
+flow, the testbench's start of reset and the power grid (runs record). A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and is recorded with it.

@@ -52,7 +52,8 @@ do-synth-top:
 
 # floorplan
 floorplan-top: synth-top
-	$(STAGE) $(TOP)/2_floorplan.odb $(TOP_NETLIST) $(TOP_SDC) flow/ccu_top/floorplan.tcl flow/ccu_top/pins.tcl -- \
+	$(STAGE) $(TOP)/2_floorplan.odb $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/ccu_bank.lef flow/ccu_top/floorplan.tcl \
+	  flow/ccu_top/pins.tcl -- \
 	  env $(TOP_ENV) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/2_floorplan.odb \
 	  $(OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/ccu_top/floorplan.tcl
 
@@ -74,7 +75,8 @@ scan-top: pdn-top
 
 # placement
 place-top: scan-top
-	$(STAGE) $(TOP)/5_place.odb $(TOP)/4_scan.odb $(TOP_SDC) flow/ccu_top/place.tcl flow/ccu_top/pins.tcl -- \
+	$(STAGE) $(TOP)/5_place.odb $(TOP)/4_scan.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_SS.lib flow/ccu_top/place.tcl \
+	  flow/ccu_top/pins.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/4_scan.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/5_place.odb \
 	  $(OPENROAD) -log $(TOP)/logs/5_place.log flow/ccu_top/place.tcl
 
@@ -86,10 +88,14 @@ cts-top: place-top
 	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/6_cts.odb \
 	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
 
+# routing takes eight threads, pinned so that the run repeats
+TOP_ROUTE_CORES := 8
+
 route-top: cts-top
 	$(STAGE) $(TOP)/7_route.odb $(TOP)/6_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/route.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/6_cts.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
-	  TOP_GRT_RESULT=$(TOP)/7_1_grt.odb $(OPENROAD) -log $(TOP)/logs/7_route.log flow/ccu_top/route.tcl
+	  TOP_GRT_RESULT=$(TOP)/7_1_grt.odb openroad -exit -no_init -threads $(TOP_ROUTE_CORES) \
+	  -log $(TOP)/logs/7_route.log flow/ccu_top/route.tcl
 
 # the partitions' GDS is merged in, and the fakeram stays an empty cell
 TOP_GDS_LIBS := $(BANK_GDS_LIBS) $(BANK)/ccu_bank.gds

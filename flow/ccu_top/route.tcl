@@ -1,0 +1,55 @@
+source flow/common/checks.tcl
+source flow/common/netlist_report.tcl
+source flow/ccu_bank/corners.tcl
+source flow/ccu_top/corners.tcl
+
+set ::clock_tree_built 1
+load_top_corners $::env(TOP_START) $::env(TOP_SDC)
+check_top_constraints
+
+# global route
+# M8 and M9 carry only the power meshes, so signals stop at M7
+set_global_routing_layer_adjustment M2-M7 0.3
+global_route -verbose -congestion_report_file [stage_report 7_congestion.rpt]
+estimate_parasitics -global_routing
+report_corners global_route
+
+# repair on global routes
+# scan_enable is left free for hold, as in the clock tree stage
+set setup_margin 10
+set hold_margin 5
+# The incremental router stopped here with GRT-0229 (an edge usage of 65535), so the repaired design is
+# routed again from scratch instead.
+set test_enable [get_ports scan_enable]
+repair_design
+unset_case_analysis $test_enable
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_case_analysis 0 $test_enable
+detailed_placement
+global_route -congestion_report_file [stage_report 7_congestion_repaired.rpt]
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report 7_grt_electrical.rpt]
+set routed [report_corners repaired_global_route]
+write_db $::env(TOP_GRT_RESULT)
+
+# Detailed routing starts only with timing nearly met on the global routes. Hold at FF is allowed
+# 20 ps, because the last hold misses on the staging merge paths are left to the ECO stage.
+set setup_floor -20
+set hold_floor -20
+foreach corner {slow fast} {
+  lassign [dict get $routed $corner] wns tns hold slew
+  if {$wns < $setup_floor || $hold < $hold_floor} {
+    error [format "global route at %s: WNS %.1f ps, hold %.1f ps, detailed routing not started" $corner $wns $hold]
+  }
+}
+
+# detailed route
+repair_antennas
+detailed_route -output_drc [stage_report 7_route_drc.rpt] -output_maze [stage_report 7_route_maze.log] \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+global_connect
+write_db $::env(TOP_RESULT)
