@@ -69,8 +69,8 @@ puts [format "top registers: %d, mean clock arrival %.1f ps; partition insertion
 # The eight clk pins get a small tree of their own from the input of the registers' root buffer, so
 # that they are clocked ahead of the top's registers by about the partitions' insertion delay. Banks
 # n and n+4 face each other across the spine, so each column of two pins gets one buffer, fed by a
-# buffer for each half of the spine. A buffer of its own at the root made the trunk 60 ps late, and
-# one wire from the root to the four columns reached 159 ps of slew.
+# buffer for each half of the spine. Halves hung straight on the root's input net slowed the root
+# buffer by 50 ps and left 134 ps between the gated and the ungated registers (top run 7).
 set root [$block findInst clkbuf_0_clk]
 if {$root eq "NULL"} {
   error "no root buffer clkbuf_0_clk in the clock tree"
@@ -106,11 +106,23 @@ proc mean_xy {members} {
   }
   return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
+
+# The trunk's root buffer takes its input one buffer ahead of the root's input net, where it adds a
+# single short load and leaves the balance of the registers' tree alone.
 set root_net [[$root findITerm A] getNet]
+set tap_net $root_net
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] && [cell_kind [[$iterm getInst] getMaster]] eq "buffer"} {
+    set tap_driver [$iterm getInst]
+    set tap_net [[$tap_driver findITerm A] getNet]
+  }
+}
+lassign [[expr {$tap_net eq $root_net ? $root : $tap_driver}] getLocation] tap_x tap_y
+set trunk_net [trunk_buffer partition_clock_root $tap_net $tap_x $tap_y]
 foreach half {{0 1} {2 3}} {
   set members [concat [dict get $columns [lindex $half 0]] [dict get $columns [lindex $half 1]]]
   lassign [mean_xy $members] x y
-  set half_net [trunk_buffer partition_clock_half_[lindex $half 0] $root_net $x $y]
+  set half_net [trunk_buffer partition_clock_half_[lindex $half 0] $trunk_net $x $y]
   foreach column $half {
     lassign [mean_xy [dict get $columns $column]] x y
     set column_net [trunk_buffer partition_clock_column_$column $half_net $x $y]
