@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
 # the SRAMs' supply pins are M4 bars across the whole macro, reached from M5 straps of their own
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo [lrepeat 4 $sram_grid_halo]
 add_pdn_stripe -grid sram -layer M5 {*}$sram_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

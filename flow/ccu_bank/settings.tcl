@@ -30,6 +30,9 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # Each SRAM draws its 3 mW through its M4 bars, so the straps over it are four times denser than the core's.
 set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3}
+# The SRAM grid ends half a row inside the placement halo. At the full halo its edge fell on the first
+# rail above each macro, which then got no via to M5 and read 3.3 mV of drop (bank run 8).
+set sram_grid_halo [expr {$macro_halo - 0.135}]
 set supply_pin_layer M6
 
 # scan
