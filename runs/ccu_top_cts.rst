@@ -55,8 +55,28 @@ the incremental router stops during repair on this design::
 
 so the route stage now routes the repaired design again from scratch.
 
-The stage keeps trial d's structure without its root buffer: the
-partitions' pins get a trunk of their own, fed from the input of the
-registers' root buffer through one ``BUFx12`` for each half of the spine
-and one for each column of two facing partitions. Its results are in the
-top run of the routed pass.
+Top run 7 (views of bank run 8) took trial d's structure without its
+root buffer, with the two half buffers hung straight on the input net of
+the registers' root buffer. The long wires to the halves slowed that root
+buffer by about 50 ps (95.6 ps for ``clkbuf_0_clk`` at SS), while the
+ungated registers' branch, which leaves the same net through its own delay
+buffers, kept its timing. Scan neighbours then stood 134 ps apart, and
+hold repair stopped short after 5,083 buffers::
+
+    repaired slow: WNS 23.1 ps, TNS 0.0 ps, hold -54.0 ps, clock slew 175.2 ps at partition_clock_half_2/A
+    repaired fast: WNS 240.5 ps, TNS 0.0 ps, hold -44.5 ps, clock slew 169.0 ps at partition_clock_half_2/A
+
+Run 7 was stopped at global routing. Trial g gave the trunk a root buffer
+of its own, fed one buffer ahead of the registers' root, so that the
+registers' tree sees one short extra load::
+
+    u_bank_0/clk: clock arrival 237.5 ps, target 244.0 ps
+    u_bank_2/clk: clock arrival 304.9 ps, target 244.0 ps
+    repaired slow: WNS 22.3 ps, TNS 0.0 ps, hold 7.2 ps, clock slew 171.7 ps at partition_clock_half_2/A
+    repaired fast: WNS 246.0 ps, TNS 0.0 ps, hold -2.0 ps, clock slew 162.8 ps at partition_clock_half_2/A
+
+Repair inserted 11,080 hold buffers, most of them on shift paths between
+gated and ungated registers, which the tree leaves 88 ps apart (420.8 to
+508.8 ps at SS). The remaining slew lay on the long wire from the root
+buffer, placed at the tap in the west, to the east half. The stage now
+places the root buffer midway between the two half buffers.

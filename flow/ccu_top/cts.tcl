@@ -117,11 +117,18 @@ foreach iterm [$root_net getITerms] {
     set tap_net [[$tap_driver findITerm A] getNet]
   }
 }
-lassign [[expr {$tap_net eq $root_net ? $root : $tap_driver}] getLocation] tap_x tap_y
-set trunk_net [trunk_buffer partition_clock_root $tap_net $tap_x $tap_y]
+set halves {}
 foreach half {{0 1} {2 3}} {
   set members [concat [dict get $columns [lindex $half 0]] [dict get $columns [lindex $half 1]]]
-  lassign [mean_xy $members] x y
+  dict set halves $half [mean_xy $members]
+}
+
+# The root buffer stands midway between the two half buffers, so that neither half is fed over the
+# whole spine (placed at the tap, the east half's input read 172 ps of slew).
+lassign [mean_xy [lmap {half xy} $halves {list {} {*}$xy}]] root_x root_y
+set trunk_net [trunk_buffer partition_clock_root $tap_net $root_x $root_y]
+dict for {half xy} $halves {
+  lassign $xy x y
   set half_net [trunk_buffer partition_clock_half_[lindex $half 0] $trunk_net $x $y]
   foreach column $half {
     lassign [mean_xy [dict get $columns $column]] x y
