@@ -386,10 +386,20 @@ Clocks and timing
 ``clk`` runs at 850 MHz (1.176 ns) and ``ring_clk`` at 100 MHz, asynchronous
 to ``clk``. In scan shift both run at 100 MHz. ``clk`` enters on the west
 edge at the spine. Each partition builds its own tree from its ``clk`` pin
-on the spine edge, and the SRAM clock pins join its register tree. The
-top's tree balances its port registers to the partitions' insertion delay,
-so that the registers on both sides of a partition port see the clock at
-nearly the same time. ``ring_clk`` clocks only ``u_ring`` and the
+on the spine edge, and the SRAM clock pins join its register tree, each
+through a buffer beside the pin fed from the nearest leaf buffer's input.
+The partition's registers see the clock about 215 ps after its pin at SS
+(bank run 9).
+
+The top's tree serves only the top's own registers. The eight partition
+``clk`` pins are taken off it and fed by a trunk of their own: a root buffer
+fed one buffer ahead of the registers' root, a buffer for each half of the
+spine and one for each column of two facing partitions. The trunk reaches
+the pins ahead of the top's registers by about the partitions' insertion
+delay, so that the registers on both sides of a partition port see the
+clock at nearly the same time. The tree builder, given the pins as macro
+sinks, put delay chains ahead of the registers' tree and left the gated
+branches too far apart for hold repair (run record ccu_top clock tree). ``ring_clk`` clocks only ``u_ring`` and the
 ``ring_clk`` side of the crossings.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5%
@@ -600,7 +610,11 @@ Power grid and bumps
 --------------------
 
 Each partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on
-M6, fed along their length. The top has M1 and M2 rails and M5 and M6 straps
+M6, fed along their length. Each SRAM draws its 3 mW through M4 bars across
+the macro, so the SRAMs have a grid of their own with M5 straps four times
+denser than the core's (1.35 um pitch), joined to M4 and M6. That grid ends
+half a row inside the 2.0 um placement halo, so that its edge falls between
+two rails. The top has M1 and M2 rails and M5 and M6 straps
 in the spine, and M7 to M9 straps that reach the partitions' M6 pins. The
 north row is a region of its own, whose straps carry ``VDD_SW`` and ``VSS``
 and end at the row boundary, where the ``VSS`` straps of the two regions
@@ -631,6 +645,10 @@ since its 16 SRAMs alone draw 48 mW over about 0.034 mm2. ``VDD`` is checked
 at the eight-bank and at the four-bank peak, because banks 0 to 3 work
 twice as hard in four-bank mode.
 
+Inside the partition, sign-off's ``ir`` check on the workload run, with every
+SRAM at 3 mW, reads 0.270% on ``VDD`` and 0.272% on ``VSS`` (bank run 9)
+against the 0.3% share.
+
 The top's drop was estimated on the placed top of run 3 at a stated
 activity of 0.1, with each partition's logic power taken from the placed
 bank without a clock tree (run record ccu_top static IR estimate). All
@@ -658,7 +676,10 @@ flip-flops are 25% larger than plain ones. Each partition has two chains
 with their own pins, and the top brings each chain to a separate top-level
 pair, 21 in all (Dunmore-CCU interface, Ports of ccu_top). Every chain stays
 within one clock and one rail, and a chain of a north partition reaches the
-always-on top only through a clamp. In ``scan_mode`` the reset
+always-on top only through a clamp. Every chain ends on a register that
+reset clears (``bank_rst_q`` and ``u_init.ready`` in a partition, a
+synchronous-reset register in the top), so that ``scan_out`` is known after
+reset, and no chain ends on a synchronizer's first stage. In ``scan_mode`` the reset
 synchronizers are bypassed, the clamps pass, and the clock gates follow
 ``scan_enable``. Scan test needs both rails up.
 

@@ -40,7 +40,7 @@ a: each pin from the nearest tree net       266 to 315 ps   147.8 ps            
    of similar arrival
 c: second tree builder run on a trunk net   --              --                   stopped with CTS-0065
 d: trunk from the root's input, own root    304 to 309 ps   104.6 ps (the port)  not finished
-   buffer, a buffer per half and per column
+   buffer, buffers for halves and columns
 e: one wire from the root's input to the    264 to 296 ps   159.4 ps             +21.3 ps, hold +14.7 / +7.8 ps
    four column buffers
 ==========================================  ==============  ===================  ================================
@@ -66,7 +66,7 @@ hold repair stopped short after 5,083 buffers::
     repaired slow: WNS 23.1 ps, TNS 0.0 ps, hold -54.0 ps, clock slew 175.2 ps at partition_clock_half_2/A
     repaired fast: WNS 240.5 ps, TNS 0.0 ps, hold -44.5 ps, clock slew 169.0 ps at partition_clock_half_2/A
 
-Run 7 was stopped at global routing. Trial g gave the trunk a root buffer
+Run 7 was stopped at global routing. Trial g, on run 7's placement, gave the trunk a root buffer
 of its own, fed one buffer ahead of the registers' root, so that the
 registers' tree sees one short extra load::
 

@@ -23,7 +23,7 @@ TOP_ENV := TOP_PLATFORM_DIR=$(TOP_PLATFORM) TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
   TOP_REPORTS=$(TOP)/reports \
   TOP_BANK_POWER=$(TOP_VIEWS)/ccu_bank_power_SS.rpt
 
-.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-top gds-top ir-top ir-final-top \
+.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top gds-top ir-top ir-final-top ir-final-top-bad \
   picture-top early-top clean-top
 
 # partition views, one session a corner, from the bank's SDC less its driving cell
@@ -88,14 +88,18 @@ cts-top: place-top
 	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/6_cts.odb \
 	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
 
-# routing takes eight threads, pinned so that the run repeats
+# global route and repair, then detailed routing on eight threads, pinned so that the run repeats
 TOP_ROUTE_CORES := 8
 
-route-top: cts-top
-	$(STAGE) $(TOP)/7_route.odb $(TOP)/6_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/route.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/6_cts.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
-	  TOP_GRT_RESULT=$(TOP)/7_1_grt.odb openroad -exit -no_init -threads $(TOP_ROUTE_CORES) \
-	  -log $(TOP)/logs/7_route.log flow/ccu_top/route.tcl
+route-grt-top: cts-top
+	$(STAGE) $(TOP)/7_1_grt.odb $(TOP)/6_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/route.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/6_cts.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_1_grt.odb \
+	  $(OPENROAD) -log $(TOP)/logs/7_1_grt.log flow/ccu_top/route.tcl
+
+route-top: route-grt-top
+	$(STAGE) $(TOP)/7_route.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/detail.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
+	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_route.log flow/ccu_top/detail.tcl
 
 # the partitions' GDS is merged in, and the fakeram stays an empty cell
 TOP_GDS_LIBS := $(BANK_GDS_LIBS) $(BANK)/ccu_bank.gds
@@ -137,3 +141,11 @@ early-top: place-top
 
 clean-top:
 	rm -rf $(TOP)
+
+# bad input: a bump map with one VDD bump must fail the top's share
+ir-final-top-bad:
+	@mkdir -p build/checks/ir_final_bad
+	! env $(TOP_ENV) TOP_START=$(TOP)/8_final.odb TOP_BUMPS=tests/cases/ccu_top_one_vdd_bump.csv \
+	  TOP_REPORTS=build/checks/ir_final_bad BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json \
+	  $(OPENROAD) -log build/checks/ir_final_bad.log scripts/ir_estimate.tcl > build/checks/ir_final_bad.out 2>&1
+	grep -q "static drop over the top's share of 2.1% on .*VDD" build/checks/ir_final_bad.out
