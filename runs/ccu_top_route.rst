@@ -43,3 +43,26 @@ floors were set to -50 ps for the top, so that this first pass reaches GDS
 and sign-off with its misses listed, and the stage was split into a
 global route stage (``7_1_grt.odb``) and a detailed route stage, which
 then ran on the saved global routes.
+
+Detailed route
+--------------
+
+The detailed route stage ran on 8 threads from the saved global routes.
+Its first pass took 64 minutes (7 h 21 min of processor time, 17.4 GB at
+its peak) and ended with far more violations than the partition's::
+
+    Completing 100% with 13969 violations.
+    [INFO DRT-0267] cpu time = 07:21:31, elapsed time = 01:04:21, memory = 15132.72 (MB), peak = 17389.56 (MB)
+    [INFO DRT-0199]   Number of violations = 21210.
+
+The run was stopped at the start of the second pass, so the top has no
+routed database, GDS or sign-off run yet. The global route showed no
+overflow, so the violations lie in local pin access and track use inside
+the spine, which after the clock tree holds 51,522 cells, 10,648 of them
+hold buffers. The picture of the stage's database (north row orange,
+south row blue, bumps as squares) shows the spine filled with cells from
+end to end. The router's violation report has not been read yet.
+
+.. image:: ccu_top_cts.png The next pass reads them, cuts the hold buffers by
+balancing the gated and ungated branches of the tree, and judges the
+result at global route before detailed routing starts again.

@@ -110,3 +110,43 @@ The simulations have no timing, so shift hold is left to the ``scan_shift`` mode
 one seed was run. The chains of the top through the partitions and clamps, and the top's own reset,
 were not simulated. The chain order is not compared with the stitching plan, only the chain
 lengths, inversions and bit-for-bit shift.
+
+Whole hierarchy
+---------------
+
+The scan flush and the reset simulation were extended to the top with the
+partitions as their final netlists (``make scan-flush-full``,
+``make reset-xsim-top``), and the clamp simulation was added
+(``make clamp-xsim``). The scan flush traces each chain of the top through
+the clamps into each ``u_bank_n`` with the partition's own chain table, and
+fails if a north chain (8 to 15) does not pass exactly one clamp or any
+other chain passes one. The clamp simulation replaces ``u_bank_4`` to
+``u_bank_7`` by a model whose 137 outputs are always unknown, runs four-bank
+traffic from the ports for about 6,000 cycles after a 50 ns reset, and reads
+every flip-flop and clock-gate latch of the top and of ``u_bank_0`` to
+``u_bank_3`` and every output port after each ``clk`` edge. Registers
+without reset are given a random value in mid-reset, because their unknown
+power-up state is not a clamp leak and otherwise fails every cycle.
+
+=========================  =================================================  ========  ==================================
+Command                    Databases                                          Time      Result
+=========================  =================================================  ========  ==================================
+``make reset-xsim-top``    top run 5 placed, bank run 7 final                 39 s      fail, 13 of 21 ``scan_out`` bits
+                                                                                        unknown (chains end on data
+                                                                                        registers)
+``make reset-xsim-bank``   bank run 9 final                                   6 s       pass, 8 ``req_credit`` pulses
+``make reset-xsim-top``    top run 8 placed, bank run 9 final                 81 s      pass, every output known
+``make clamp-xsim``        top run 8 placed, bank run 9 final                 522 s     pass, 5,965 cycles, 20,517 state
+                                                                                        elements, 3,370 events, 1,692
+                                                                                        egress beats
+``make scan-flush-full``   top run 8 placed, bank run 9 final                 1,156 s   pass, 21 chains, 0 mismatches
+=========================  =================================================  ========  ==================================
+
+The first ``reset-xsim-top`` run found the top's own chains ending on data
+registers, as the partition's had; the top's stitching now ends each chain
+on a synchronous-reset register. The bad inputs in ``tests/cases`` each
+failed their check in the way named by the ``-bad`` targets: a broken
+clamp on chain 10 (596 of 1,198 bits wrong), ``s_axis_tready`` left
+undriven (unknown in all 401 cycles), and an open clamp on a counter and on
+a scan output (an unknown at ``u_control.corrected_events[5]`` and at
+``scan_out[12]``). None of these has run on a routed top.

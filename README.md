@@ -11,7 +11,7 @@ on four banks. Configuration and counters sit on an 8-bit register ring in
 `ring_clk`. The implementation is ASAP7, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![ccu_top placed, top run 5](runs/ccu_top_placed.png)
+![ccu_bank routed, bank run 9](runs/ccu_bank_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), integration notes (`doc/integration.rst`) and
@@ -19,94 +19,114 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. `ccu_bank` is routed to a clean GDS (bank run
-7), and the top is placed (top run 5). No full `signoff run` has been made at
-either level. The figures below come from the runs named, made on the content
-that this README's commit holds. Bank run 7 rebuilt the partition from its
-floorplan, so the top's placement (top run 5) and its IR estimate rest on the
-partition views of bank run 5, which differ only in the M4 track offset.
-A clean checkout of commit 5b87368 passed `make ci` with an empty HOME in
-16 minutes (9 passed, 0 failed) and placed the partition with exactly the
-figures of bank run 7's placement.
+The design is not signed off. `ccu_bank` gives SIGNOFF PASS (bank run 9,
+built and signed off at commit 0c9d9b3, figures in `runs/signoff.csv`).
+`ccu_top` is placed, has its clock tree on the partition views of bank run
+9, and is globally routed without overflow (top run 8, started at commit
+7e72b3d). Its first detailed routing pass ended with 21,210 violations
+after 64 minutes and the run was stopped, so the top has no GDS and no
+whole `signoff run` yet. The top's figures below are the flow's own, with
+the partitions as timing views, and are estimates. The own checks of the
+whole hierarchy ran on the placed top of run 8 with the routed partitions.
+
+The RTL is frozen at commit 134538a (plan, RTL freeze). A clean checkout of
+commit 7e72b3d passed `make ci` with an empty HOME in 15 minutes (9 passed,
+0 failed), coverage included.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, placed worst slack no worse than -0.059 ns | `ccu_bank` +0.208 ns placed, +0.174 ns routed and extracted; `ccu_top` +0.028 ns placed (estimate: partition views from the placed bank, ideal clocks) | bank run 7 (signoff `slack`), top run 5 |
-| Hold | not negative | `ccu_bank` +0.005 ns at FF, routed and extracted; `ccu_top` +0.005 ns placed, ideal clocks | bank run 7 (signoff `slack`), top run 5 |
-| Clock slew on the partition's tree | at most 60 ps | 34.3 ps at SS after extraction (flow's own measure) | bank run 7 |
-| Routing of the partition | no marker, open or short; M1 to M6 | 0 markers, opens and shorts, nothing above M6 | bank run 7 (signoff `routing`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.179 ns routed and extracted; `ccu_top` +0.021 ns after the clock tree (placement parasitics), -0.038 ns after repair on the global routes | bank run 9 (signoff `slack`), top run 8 (flow report) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` +0.008 ns after the clock tree, -0.037 ns on the global routes | bank run 9 (signoff `slack`), top run 8 (flow report) |
+| Partition clocks | port skew within 5% of the period, clock pin slew at TT at most 60 ps | port skew 12.2 ps, slew 18.1 ps, insertion 215 ps at SS | bank run 9 (signoff `clocks`) |
+| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.270%, `VSS` 0.272% (SRAMs at 3 mW each) | bank run 9 (signoff `ir`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.46%, `VDD_SW` 1.29%, `VSS` 1.08%, `VDD` at the four-bank peak 1.57% (estimate on the placed top: stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW) | top run 8 (flow report) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` global route without overflow, detailed route not finished | bank run 9 (signoff `routing`, `drc`), top run 8 (flow report) |
+| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck) | bank run 9 |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24 | bank run 9 (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
-| SLVT share | at most 35% of cells | `ccu_bank` 33.4% placed (37.3% in the synthesized netlist), `ccu_top` 5.0% | bank run 5, top run 4 |
-| Partition utilization (cells and macros over core) | 53% | 53.1% at placement | bank run 7 |
-| Scan shift through every chain | every bit through | bank chains 0 and 1 (2,266 SDFH) and top chains 16 to 20 (11,289 SDFH): no mismatch | `make scan-flush-bank`, `make scan-flush-top` on bank run 5 and top run 5 |
-| No control output unknown after reset | none | fails: both `scan_out` bits of `ccu_bank` are unknown in functional mode; every other output is known | `make reset-xsim-bank` on bank run 5 |
-| Channels between partitions | at most 10 um | 6 um | top run 5 |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.71%, `VDD_SW` 1.52%, `VDD` at four-bank peak 2.09% (estimate: stated activity, placed bank power, SRAMs at 3 mW) | IR estimate on top run 5 |
-| Placed cells | about 194,000 planned | 114,921 (8 x 9,574 + 38,329) at `STAGE_ENTRIES` 20, before clock trees and hold buffers | bank run 5, top run 5 |
+| SLVT share | at most 35% of cells | `ccu_bank` 27.2% of placed cells; `ccu_top` 4.1% after the clock tree | bank run 9, top run 8 (flow report) |
+| Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 9 |
+| Channels between partitions | at most 10 um | 6 um | top floorplan |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (placed top of top run 8 with the routed partitions of bank run 9) | `make scan-flush-full` |
+| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (placed top of top run 8 with the routed partitions) | `make reset-xsim-bank`, `make reset-xsim-top` |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 5,965 cycles of four-bank traffic, 20,517 state elements read (placed top of top run 8 with the routed partitions) | `make clamp-xsim` |
+| Placed cells | about 194,000 planned | 147,730 (8 x 12,026 routed partitions + 51,522 in the top after its clock tree and 10,648 hold buffers), at `STAGE_ENTRIES` 20 | bank run 9, top run 8 (flow report) |
 | SRAMs | 32 | 32 | |
-| Bench mutants caught | 26 of 30, 14 of 20 in control logic | `ccu_top` 30 of 30 and 19 of 20, `ccu_bank` 28 of 30 and 19 of 20 | signoff `mutants` |
-| RTL coverage (required from RTL freeze) | 90% of lines and branches | 99.36% of lines, 96.73% of branches | signoff `coverage` |
+| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 19 of 20, `ccu_bank` 28 of 30 and 19 of 20 | signoff `mutants` |
+| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.36% of lines, 96.73% of branches; bank 100% and 98.41% | signoff `coverage` |
 
 The planned 194,000 cells assumed about 22,000 cells a partition and 18,000
-in the top. The RTL maps to about 9,600 placed cells a partition and 38,300 in
-the top, so the specification's planned size is corrected to the measured one
-and the design is neither padded nor cut. `STAGE_ENTRIES` is 20, the accepted
-value nearest the planned total.
+in the top. The RTL maps to about 9,600 placed cells a partition (12,000
+after the clock tree and hold buffers) and 38,300 in the top, so the
+specification's planned size is corrected to the measured one and the design
+is neither padded nor cut. `STAGE_ENTRIES` is 20, the accepted value nearest
+the planned total.
 
 ### Closed
 
 - Specification, interface, integration notes and review table.
 - Two Murphi models of the update ordering (`make model`), both passing, with
   eleven planted faults each found.
-- Full-size RTL of both levels, with assertions for a merge into a freed entry,
-  a read and a write on one macro in one cycle, and a credit count above the
-  queue depth.
+- Full-size RTL of both levels, frozen at 134538a.
 - Self-checking testbench with twelve runs against a reference model, passing
-  at both levels, with mutants in CI, and a two-node ring test.
+  at both levels and on both netlists of the partition; mutants and coverage
+  in CI; a two-node ring test.
 - Constraints for every mode of both levels, with a reason above every
-  exception; early sign-off (`signoff run --early`) of both levels.
-- Flow through placement for both levels, with scan chains stitched (two per
-  partition, five in the top, each on its own top-level pair), the grid, the
-  bump map, the UPF, and the floorplan check script.
-- The partition's clock tree (SRAM clock pins on the register tree), repair at
-  SS and FF, routing, fill and GDS (`make gds-bank`), with sign-off's
-  placement, macros, grid, routing and slack checks passing on it.
-- Scan flush simulation of every chain of the partition and of the top's own
-  chains.
+  exception; early sign-off of both levels in CI.
+- `ccu_bank` to GDS with its hand-off views (LEF, Liberty at SS, TT and FF,
+  each written in a session of its own from an SDC without a driving cell,
+  netlist, SPEF), and SIGNOFF PASS in both modes at every corner.
+- The top's clock tree with the partitions' clock pins on a trunk of their
+  own, aimed ahead of the top's registers by the partitions' insertion delay
+  (55 ps behind that aim in run 8), and global routing on M2 to M7
+  without overflow (top run 8). The detailed routing, fill and GDS stages
+  with the partitions' GDS merged are written (`make gds-top`).
+- `make signoff`: both levels to GDS, the sign-off command at each level, and
+  the project's own checks (scan flush of every chain, four-state reset
+  simulation of both levels, clamp simulation, flat timing across the
+  hierarchy, level metrics, clock slew at every tree pin, and static IR at
+  the four-bank peak). Each of these was seen to fail on a bad input in
+  `tests/cases/`. `make signoff` has not yet run from end to end, because
+  the top does not route yet.
 
 ### Open
 
-- The partition's full `signoff run` (drc, lvs, clocks, electrical, power,
-  ir, equivalence, gate-level simulation), partition views from the routed
-  database, and the top's clock tree, routing, GDS and sign-off: the next pass.
-  The top's slacks are at placement with ideal clocks.
-- `make reset-xsim-bank` fails and is listed in `signoff/pending`: each bank
-  chain ends on a data flip-flop without a reset, so `scan_out` is unknown in
-  functional mode until shifted. The chains are to end on a reset flip-flop.
-- The flow's own final report of the routed partition, with both corners in
-  one session, shows -13.85 ps of hold at FF on `req_valid`; sign-off's
-  `slack`, one corner at a time, passes the same layout with +0.005 ns. The
-  partition's input registers are clocked about 34 ps after the mean arrival,
-  which sign-off's port-skew check may fail.
-- Four-bank `VDD` drop sits 0.1 mV under the top's share in an estimate that
-  leaves out the bank's clock tree and uses a stated activity; the sign-off
-  `ir` check on the workload has not run.
-- The partition port budgets are derived but not yet compared with the top's
-  own timing of the same paths.
+- `ccu_top` has no detailed routing, GDS or whole `signoff run` yet: the
+  first pass of its detailed route (8 threads, 64 minutes) left 21,210
+  violations, and the run was stopped. Reading the violations and the spine's
+  placement (51,522 cells, 10,648 of them hold buffers) is the next work,
+  followed by
+  sign-off of the top in all three modes and the own checks on the routed
+  top (flat timing, level metrics, clock slew, the four-bank IR check).
+  A partial sign-off run of the top passed `lock`, `design`, `bench`,
+  `coverage`, `mutants` and `size`; the checks that read the routed top
+  could not run.
+- After repair on the global routes the top read -38.5 ps of setup at SS
+  and -37.0 ps of hold at FF (flow report, top run 8). Detailed routing was
+  let through at a 50 ps floor for this first pass; the misses are to be
+  closed by an ECO stage on the routed database.
+- The partitions' clock pins see the clock 55 ps after the target that
+  their insertion delay sets, so their registers run late against the
+  top's, and the trunk's root buffer takes a long wire at 133 ps of slew
+  (top run 8). Repeaters on the trunk are the next step.
+- `make clock-slew` fails on the partition: 88.0 ps at SS on the output of
+  the `BUFx4` that drives each SRAM clock pin, against 60 ps (58.7 ps at
+  TT, which sign-off's `clocks` check judges and passes). Listed in
+  `signoff/pending`.
+- Hold in the partition has 1.3 ps to spare at FF (bank run 9), and flat
+  timing at the top may read it 4 to 6 ps worse.
+- The clamp simulation gives every register without reset a random value
+  in mid-reset, so that an unknown can come only from the unpowered
+  partitions; it covers the four-bank state after reset, not a power-down
+  from eight-bank operation.
 - Not every counterexample of the models is replayed by the bench: the fourbank
   run follows the correct power-up order only, so "reset released before clamps
   off" is covered by the message model alone.
-- Three bank-level mutants survive that the runs can't reach from the ports
-  (a stray SRAM write on the record being read, correction of record bit 7,
-  which injection never flips, and the response register loading while idle).
-- Coverage misses the saturation of the byte and packet sums, a clear abandoned
-  by a ring reset, and the reset unit's `scan_mode` arms.
-- The clamp simulation and flat timing across the hierarchy are not written
-  yet, and the scan flush of chains 0 to 15 through the partitions and clamps
-  at the top has not run.
-- The `ccu_bank` macro entry of `signoff/ccu_top.toml` has no GDS yet; the
-  routed partition's GDS and views are still to be written into it.
+- Surviving mutants: at the partition, a stray SRAM write on the record being
+  read, correction of record bit 7, which injection never flips, and the
+  response register loading while idle; at the top, one control mutant in
+  `ccu_bank_init` (`rst_n` stuck at 1 in the init write of `u_bank_7`).
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,700 synthesized. The size check
@@ -118,17 +138,24 @@ value nearest the planned total.
 Required tools, as installed on the project's machines: `signoff` (the
 project's sign-off command; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-Yosys with `read_slang`, Verilator and, for the models only, rumur.
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and, for the
+models only, rumur.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench with mutants at both levels, the two-node ring test, the
-document check, the `ccu_bank` flow through placement with its floorplan
-check and scan flush, and the early sign-off of both levels, and ends with a
-line of passed and failed checks. Other targets: `make bench` (bench with
-mutants and the ring test), `make gds-bank`, `make place-top`, `make ir-top`,
-`make scan-flush-top`, `make reset-xsim-bank`, `make model`. Build output
-goes to `build/`, and every stage is redone when the content of its inputs
-changes.
+It runs the bench with mutants and coverage at both levels, the two-node ring
+test, the document check, the `ccu_bank` flow through placement with its
+floorplan check and scan flush, and the early sign-off of both levels, and
+ends with a line of passed and failed checks.
+
+`make signoff` rebuilds both levels from the checkout to GDS and runs every
+sign-off check; it takes several hours and fails until every level gives
+SIGNOFF PASS and every own check passes. Other targets: `make bench`,
+`make gds-bank`, `make gds-top`, `make views-top` (the partition's hand-off
+views), `make scan-flush-full`, `make reset-xsim-top`, `make clamp-xsim`,
+`make flat-timing`, `make level-metrics`, `make clock-slew`,
+`make ir-final-top`, `make model`, and for each own check a `-bad` target that
+runs it on its bad input. Build output goes to `build/`, and every stage is
+redone when the content of its inputs changes.
