@@ -63,7 +63,8 @@ hold buffers. The picture of the stage's database (north row orange,
 south row blue, bumps as squares) shows the spine filled with cells from
 end to end. The router's violation report has not been read yet.
 
-.. image:: ccu_top_cts.png
- The next pass reads them, cuts the hold buffers by
+The next pass reads the report and the placement, cuts the hold buffers by
 balancing the gated and ungated branches of the tree, and judges the
 result at global route before detailed routing starts again.
+
+.. image:: ccu_top_cts.png
