@@ -30,7 +30,7 @@ the partitions as timing views, and are estimates. The own checks of the
 whole hierarchy ran on the placed top of run 8 with the routed partitions.
 
 The RTL is frozen at commit 134538a (plan, RTL freeze). A clean checkout of
-commit 7e72b3d passed `make ci` with an empty HOME in 15 minutes (9 passed,
+commit 85bf776 passed `make ci` with an empty HOME in 18 minutes (9 passed,
 0 failed), coverage included.
 
 | Target | Specification | Measured | Run |
