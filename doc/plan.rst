@@ -391,16 +391,28 @@ through a buffer beside the pin fed from the nearest leaf buffer's input.
 The partition's registers see the clock about 215 ps after its pin at SS
 (bank run 9).
 
-The top's tree serves only the top's own registers. The eight partition
-``clk`` pins are taken off it and fed by a trunk of their own: a root buffer
-fed one buffer ahead of the registers' root, a buffer for each half of the
-spine and one for each column of two facing partitions. The trunk reaches
-the pins ahead of the top's registers by about the partitions' insertion
+The top's tree serves only the top's own registers. The tree builder keeps
+the registers below one clock gate within a few picoseconds of each other
+but leaves the gated branches far apart, so each branch is delayed after
+the tree is built. A branch is the set of registers below one clock gate,
+or the ungated registers below the highest buffer that feeds no clock gate.
+Stages of ``BUFx4`` are put ahead of each branch's head (the gate's clock
+input or that buffer's input) until its mean arrival is within about half a
+stage of a common target. The target is the latest branch, or the arrival
+that lets the partitions' registers see the clock with the top's, if that
+is later. Each clock port's first buffer stands at the pin.
+
+The eight partition ``clk`` pins are taken off the top's tree and fed by a
+trunk of their own: a root buffer fed one buffer ahead of the registers'
+root, a buffer for each half of the spine and one for each column of two
+facing partitions, with a repeater every 60 um along each wire. The trunk
+reaches the pins ahead of the top's registers by the partitions' insertion
 delay, so that the registers on both sides of a partition port see the
 clock at nearly the same time. The tree builder, given the pins as macro
 sinks, put delay chains ahead of the registers' tree and left the gated
-branches too far apart for hold repair (run record ccu_top clock tree). ``ring_clk`` clocks only ``u_ring`` and the
-``ring_clk`` side of the crossings.
+branches too far apart for hold repair (run record ccu_top clock tree).
+``ring_clk`` clocks only ``u_ring`` and the ``ring_clk`` side of the
+crossings.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5%
 OCV, 35 ps setup uncertainty and 10 ps hold uncertainty. Setup and hold are
@@ -682,6 +694,14 @@ synchronous-reset register in the top), so that ``scan_out`` is known after
 reset, and no chain ends on a synchronizer's first stage. In ``scan_mode`` the reset
 synchronizers are bypassed, the clamps pass, and the clock gates follow
 ``scan_enable``. Scan test needs both rails up.
+
+The top's chains are first stitched by location after a rough placement.
+Once the clock tree is built, each chain keeps its flip-flops and its last
+flip-flop but is stitched again leaf by leaf: the leaves are visited along
+the chain's path, and within a leaf each next flip-flop is the nearest one
+left. Neighbours on one leaf share their clock up to the leaf buffer, so the
+OCV derate on the shift path is small and few shift paths need hold
+buffers.
 
 Sizes and margins
 -----------------

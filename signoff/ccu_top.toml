@@ -1,5 +1,7 @@
 include = "signoff/ccu_top.limits.toml"
 design = "design.json"
+# the top reads the partitions flat in drc, lvs and gatesim
+patience = 3
 
 [[macro]]
 name = "fakeram_256x64"
