@@ -89,7 +89,8 @@ cts-top: place-top
 	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
 
 # global route and repair, then detailed routing on eight threads, pinned so that the run repeats
-TOP_ROUTE_CORES := 8
+TOP_ROUTE_CORES := 12
+TOP_ROUTE_PASSES := 2
 
 route-grt-top: cts-top
 	$(STAGE) $(TOP)/7_1_grt.odb $(TOP)/6_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/route.tcl -- \
@@ -97,8 +98,8 @@ route-grt-top: cts-top
 	  $(OPENROAD) -log $(TOP)/logs/7_1_grt.log flow/ccu_top/route.tcl
 
 route-top: route-grt-top
-	$(STAGE) $(TOP)/7_route.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/detail.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
+	STAGE_SETTINGS="passes $(TOP_ROUTE_PASSES)" $(STAGE) $(TOP)/7_route.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/detail.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_route.log flow/ccu_top/detail.tcl
 
 # the partitions' GDS is merged in, and the fakeram stays an empty cell
