@@ -696,12 +696,13 @@ synchronizers are bypassed, the clamps pass, and the clock gates follow
 ``scan_enable``. Scan test needs both rails up.
 
 The top's chains are first stitched by location after a rough placement.
-Once the clock tree is built, each chain keeps its flip-flops and its last
-flip-flop but is stitched again leaf by leaf: the leaves are visited along
-the chain's path, and within a leaf each next flip-flop is the nearest one
-left. Neighbours on one leaf share their clock up to the leaf buffer, so the
-OCV derate on the shift path is small and few shift paths need hold
-buffers.
+Once the clock tree is built, each chain keeps its flip-flops, its order by
+location and its last flip-flop, but is cut into windows of 32 flip-flops,
+and each window is stitched again leaf by leaf. Neighbours on one leaf share
+their clock up to the leaf buffer, so the OCV derate on their shift path is
+small and it needs no hold buffer. Whole chains ordered by leaf would need
+fewer hold buffers still, but join flip-flops from across the spine, and the
+router then detours around the extra wiring.
 
 Sizes and margins
 -----------------

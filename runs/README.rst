@@ -35,6 +35,7 @@ bank 9  GDS, whole sign-off run, SIGNOFF PASS             0.179   0.000   0.001 
 top 6   clock tree trials a to g (record)                 0.022   0.000   -0.002  --        --   8,105, die 431.9 x 214.1       `ccu_top_cts.rst`_
 top 7   clock tree; stopped at global route               0.023   0.000   -0.054  --        --   8,056, die 431.9 x 214.1       `ccu_top_cts.rst`_
 top 8   global route; detailed route stopped              -0.039  -1.337  -0.037  0         --   8,070, die 431.9 x 214.1       `ccu_top_route.rst`_
+top 9   clock tree trials a to e, global route (record)   -0.030  -0.511  -0.007  0         --   7,837, die 431.9 x 214.1       `ccu_top_balance.rst`_
 ======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 9 and top run 8 are the current state. Bank run 9 is signed off
@@ -61,4 +62,5 @@ of the floorplan were each seen to fail once on the inputs in
 .. _bank_06_signoff.rst: bank_06_signoff.rst
 .. _ccu_top_cts.rst: ccu_top_cts.rst
 .. _ccu_top_route.rst: ccu_top_route.rst
+.. _ccu_top_balance.rst: ccu_top_balance.rst
 .. _checks_scan_reset.rst: checks_scan_reset.rst
