@@ -57,6 +57,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains 16 to 20 of the top are stitched by the scan stage; the RTL ties their scan_out bits low"
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[112]", "s_axis_tdata[113]", "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "an event carries no field in bits 15:12 and 127:112, which the front end ignores by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["egress_data[134]", "egress_data[135]"]
+reason = "bits 135:134 of an egress beat are zero by the interface"
+
 # crossings (drafts: confirm against crossings/unlisted.toml of the first whole run)
 [[crossing]]
 scheme = "reset"
