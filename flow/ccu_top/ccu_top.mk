@@ -89,6 +89,7 @@ cts-top: place-top
 	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
 
 # global route and repair, then detailed routing on eight threads, pinned so that the run repeats
+# the detailed router's last iteration, counted from 0: three passes
 TOP_ROUTE_CORES := 12
 TOP_ROUTE_PASSES := 2
 
