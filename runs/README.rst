@@ -34,21 +34,24 @@ bank 8  GDS, whole sign-off run (FAIL on ir)              0.183   0.000   0.003 
 bank 9  GDS, whole sign-off run, SIGNOFF PASS             0.179   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `bank_06_signoff.rst`_
 top 6   clock tree trials a to g (record)                 0.022   0.000   -0.002  --        --   8,105, die 431.9 x 214.1       `ccu_top_cts.rst`_
 top 7   clock tree; stopped at global route               0.023   0.000   -0.054  --        --   8,056, die 431.9 x 214.1       `ccu_top_cts.rst`_
-top 8   global route; detailed route stopped              -0.039  -1.337  -0.037  0         --   8,070, die 431.9 x 214.1       `ccu_top_route.rst`_
+top 8   GDS, whole sign-off run (FAIL)                    -0.051  -2.712  -0.018  0         --   8,116, die 431.9 x 214.1       `ccu_top_route.rst`_
 top 9   clock tree trials a to e, global route (record)   -0.030  -0.511  -0.007  0         --   7,837, die 431.9 x 214.1       `ccu_top_balance.rst`_
 ======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 9 and top run 8 are the current state. Bank run 9 is signed off
 (whole sign-off run, SIGNOFF PASS). Top run 8 rests on the partition views
-of bank run 9 and reached global routing: its row gives the flow's figures
-after repair on the global routes, with the partitions as timing views, and
-its area is the standard-cell area after the clock tree. Its detailed route
-was stopped after a first pass of 64 minutes with 21,210 violations. The
-top's floorplan and grid are recorded in `ccu_top_floorplan.rst`_, its
-static IR estimate in `ccu_top_ir.rst`_, and the project's own
-gate-level checks in `checks_scan_reset.rst`_. The checks of the flow and
-of the floorplan were each seen to fail once on the inputs in
-``tests/cases/``, as recorded in `bank_checks.rst`_.
+of bank run 9 and reached GDS after three detailed-route passes. Its row
+gives sign-off's figures (setup at SS, hold at FF) and the standard-cell
+area of the routed top. Its DRC column is empty because the router left
+2,760 violations and the deck's run had not finished when the run was
+recorded. Its whole sign-off run failed, and each miss is listed in
+``signoff/pending``. Top run 9 changed only the clock tree stage, on top run
+8's placement, and reached global routing. The top's floorplan and grid are
+recorded in `ccu_top_floorplan.rst`_, its static IR estimate in
+`ccu_top_ir.rst`_, and the project's own gate-level checks in
+`checks_scan_reset.rst`_. The checks of the flow and of the floorplan were
+each seen to fail once on the inputs in ``tests/cases/``, as recorded in
+`bank_checks.rst`_.
 
 .. _bank_01_scan_supplies.rst: bank_01_scan_supplies.rst
 .. _bank_02_scan_enable.rst: bank_02_scan_enable.rst

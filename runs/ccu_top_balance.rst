@@ -32,19 +32,19 @@ places the gated branches coarsely.
 Trials
 ------
 
-==============================  =========  ==============  ==========  =================  ============  ========
-Trial                           Branches   Hold endpoints  Hold        Setup / hold after  Clock slew    Cells
-                                (SS, ps)   before repair   buffers     repair (ps)         at SS (ps)
-==============================  =========  ==============  ==========  =================  ============  ========
-top run 8                       462-545    8,238           10,648      +20.9 / +7.8        133.3         51,522
-a: branches balanced            538-574    10,486          not run     --                  --            --
-b: a, chains by clock leaf      538-574    3,288           2,767       +20.6 / +7.8        105.6         43,858
-c: b, port buffer at the pin    543-567    4,555           not run     --                  198.9         --
-d: c, clock wires split at      562-591    2,498           2,638       +20.7 / +7.8        58.0          43,686
+==============================  =========  ==============  ==========  ===================  ============  ========
+Trial                           Branches   Hold endpoints  Hold        Setup / hold after   Clock slew    Cells
+                                (SS, ps)   before repair   buffers     repair (ps)          at SS (ps)
+==============================  =========  ==============  ==========  ===================  ============  ========
+top run 8                       462-545    8,238           10,648      +20.9 / +7.8         133.3         51,522
+a: branches balanced            538-574    10,486          not run     --                   --            --
+b: a, chains by clock leaf      538-574    3,288           2,767       +20.6 / +7.8         105.6         43,858
+c: b, port buffer at the pin    543-567    4,555           not run     --                   198.9         --
+d: c, clock wires split at      562-591    2,498           2,638       +20.7 / +7.8         58.0          43,686
    50 um
-e: d, leaf order only within    562-591    5,960           7,181       +20.7 / +7.8        58.0          48,230
+e: d, leaf order only within    562-591    5,960           7,181       +20.7 / +7.8         58.0          48,230
    windows of 32 flip-flops
-==============================  =========  ==============  ==========  =================  ============  ========
+==============================  =========  ==============  ==========  ===================  ============  ========
 
 Setup is at SS and hold at FF, after the stage's repair with margins of
 20 ps and 8 ps.

@@ -112,6 +112,7 @@ write_verilog -remove_cells $fill_cells $::env(TOP_DIR)/8_final.v
 # extraction and reports
 extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_DIR)/8_final.spef
+read_spef $::env(TOP_DIR)/8_final.spef
 report_top_paths 8_final
 report_clock_skew -digits 1 > [stage_report 8_final_skew.rpt]
 report_corners final
