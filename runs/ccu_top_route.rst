@@ -154,7 +154,8 @@ Check                       Result  Figures
                                     four-bank peak 1.62%, against 2.1%
 ``reset-xsim-top``          pass    no control output unknown after 43 reset cycles
 ``clamp-xsim``              pass    5,965 cycles, 20,517 state elements, no unknown
-``scan-flush-full``         --      not finished when this record was written
+``scan-flush-full``         pass    all 21 chains shifted and compared, 0 mismatches, north
+                                    chains through their clamps (940 s)
 ==========================  ======  ==========================================================
 
 Every miss stands in ``signoff/pending`` with its figure. The trunk's slew

@@ -23,7 +23,7 @@ The design is not signed off. `ccu_bank` gives SIGNOFF PASS (bank run 9,
 built and signed off at commit 0c9d9b3, figures in `runs/signoff.csv`).
 `ccu_top` reached GDS with the partitions' GDS merged (top run 8, on the
 views of bank run 9), and its whole `signoff run` in all three modes gave
-a failing result: 21 checks passed and 5 failed (`slack`, `electrical`, `routing`, `lvs` and `gatesim`), and `drc`, `levels`, `goals` and `record` had not finished when this was written. Of the project's own checks on the routed top, flat timing and clock slew fail and the rest pass. Top run 8 was placed and given its clock tree at
+a failing result: 21 checks passed and 5 failed (`slack`, `electrical`, `routing`, `lvs` and `gatesim`), and `drc`, `levels`, `goals` and `record` had not finished when this was written. Of the project's own checks on the routed top, flat timing and clock slew fail, and scan flush, reset and clamp simulation, level metrics and the IR estimate pass. Top run 8 was placed and given its clock tree at
 commit 7e72b3d, and detail-routed, filled and streamed with the flow of
 commit 9858bb0 (three router passes, 2,760 violations left). Its figures
 below are sign-off's unless named otherwise. The flow at the head of the
@@ -50,7 +50,7 @@ commit 660d519 passed `make ci` with an empty HOME in 19 minutes (9 passed,
 | SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 4.2% of routed cells | bank run 9, top run 8 (`make level-metrics`) |
 | Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 9 |
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
-| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches on the placed top of top run 8 with the routed partitions of bank run 9; on the routed top not finished when this was written | `make scan-flush-full` |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 8 with the routed partitions of bank run 9) | `make scan-flush-full` |
 | No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 8) | `make reset-xsim-bank`, `make reset-xsim-top` |
 | Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 5,965 cycles of four-bank traffic, 20,517 state elements read (routed top of top run 8) | `make clamp-xsim` |
 | Placed cells | about 194,000 planned | 148,329 (8 x 12,026 routed partitions + 52,121 in the routed top), at `STAGE_ENTRIES` 20 | bank run 9, top run 8 (`make level-metrics`) |
