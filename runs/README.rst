@@ -42,9 +42,8 @@ Bank run 9 and top run 8 are the current state. Bank run 9 is signed off
 (whole sign-off run, SIGNOFF PASS). Top run 8 rests on the partition views
 of bank run 9 and reached GDS after three detailed-route passes. Its row
 gives sign-off's figures (setup at SS, hold at FF) and the standard-cell
-area of the routed top. Its DRC column is empty because the router left
-2,760 violations and the deck's run had not finished when the run was
-recorded. Its whole sign-off run failed, and each miss is listed in
+area of the routed top. Its DRC column is empty for want of width: the
+router left 2,760 violations and the kit's deck found 334 markers. Its whole sign-off run failed, and each miss is listed in
 ``signoff/pending``. Top run 9 changed only the clock tree stage, on top run
 8's placement, and reached global routing. The top's floorplan and grid are
 recorded in `ccu_top_floorplan.rst`_, its static IR estimate in

@@ -97,9 +97,7 @@ The finish stage (commit 9858bb0) renamed the nets that share an
 instance's name, cut two M6 strap ends back from three port pins and
 removed two of the grid's edge pins there, filled the spine rows, extracted
 the layout and streamed it with the partitions' GDS. ``signoff run
-signoff/ccu_top.toml`` then ran in full on 8 cores. Its lines as they
-stood when this record was written (``drc``, ``levels``, ``goals`` and
-``record`` still running, ``drc`` at 79 of 194 windows after 31 minutes)::
+signoff/ccu_top.toml`` then ran in full on 8 cores, in 67 minutes::
 
     PASS  placement    4 of 4 items passed, 58 s
     PASS  structure    7 of 7 items passed, 130 s
@@ -117,6 +115,16 @@ stood when this record was written (``drc``, ``levels``, ``goals`` and
     FAIL  routing      4 of 30 items passed, 1802 s
     PASS  rtl          6 of 6 items passed, 2066 s
     PASS  mutants      2 of 2 items passed, 2395 s
+    FAIL  drc          3 of 15 items passed, 4042 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL ccu_top (not signed off): 23 passed; failed: gatesim, routing, drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+``drc`` found 334 markers of 12 rules, 164 of them ``M5 may not bend`` and
+54 of V4 spacing, at the router's violations. Two M6 markers lie at the
+west edge where the finish stage cut a strap end back from a port pin.
+``record`` fails because ``runs/signoff.csv`` has no row for the top yet.
 
 ``lock``, ``design``, ``size``, ``parasitics``, ``corners``, ``macros``,
 ``coverage``, ``exceptions``, ``constrained`` and ``sdc`` passed as well.

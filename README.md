@@ -23,7 +23,7 @@ The design is not signed off. `ccu_bank` gives SIGNOFF PASS (bank run 9,
 built and signed off at commit 0c9d9b3, figures in `runs/signoff.csv`).
 `ccu_top` reached GDS with the partitions' GDS merged (top run 8, on the
 views of bank run 9), and its whole `signoff run` in all three modes gave
-a failing result: 21 checks passed and 5 failed (`slack`, `electrical`, `routing`, `lvs` and `gatesim`), and `drc`, `levels`, `goals` and `record` had not finished when this was written. Of the project's own checks on the routed top, flat timing and clock slew fail, and scan flush, reset and clamp simulation, level metrics and the IR estimate pass. Top run 8 was placed and given its clock tree at
+SIGNOFF FAIL: 23 checks passed, including `levels` and `goals`, and `slack`, `electrical`, `routing`, `drc` (334 markers), `lvs`, `gatesim` and `record` failed. Of the project's own checks on the routed top, flat timing and clock slew fail, and scan flush, reset and clamp simulation, level metrics and the IR estimate pass. Top run 8 was placed and given its clock tree at
 commit 7e72b3d, and detail-routed, filled and streamed with the flow of
 commit 9858bb0 (three router passes, 2,760 violations left). Its figures
 below are sign-off's unless named otherwise. The flow at the head of the
@@ -42,7 +42,7 @@ commit 660d519 passed `make ci` with an empty HOME in 19 minutes (9 passed,
 | Clocks | port skew within 5% of the period, clock pin slew at TT at most 60 ps | `ccu_bank` port skew 12.2 ps, slew 18.1 ps, insertion 215 ps at SS; `ccu_top` signoff `clocks` passes; own check at every tree pin: bank 88.0 ps and top 110.1 ps at SS, top 102.5 ps at TT | bank run 9, top run 8 (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.270%, `VSS` 0.272% (SRAMs at 3 mW each) | bank run 9 (signoff `ir`) |
 | Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.50%, `VDD_SW` 1.29%, `VSS` 1.10%, `VDD` at the four-bank peak 1.62% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 8, routed (`make ir-final-top`, signoff `ir`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 2,760 router violations after three passes, signoff `routing` 4 of 30 items, `drc` not finished (79 of 194 windows after 31 minutes) | bank run 9 (signoff `routing`, `drc`), top run 8 (signoff) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 2,760 router violations after three passes, signoff `routing` 4 of 30 items, `drc` 334 markers of 12 rules | bank run 9 (signoff `routing`, `drc`), top run 8 (signoff) |
 | LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence and RTL proof pass, LVS fails on 53 shorts and the supply port labels | bank run 9, top run 8 (signoff `equiv`, `rtl`, `lvs`) |
 | Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 0 of 24, every run stopped at the first clock edge by a partition assertion before reset reaches the partitions | bank run 9, top run 8 (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
@@ -104,7 +104,7 @@ the planned total.
   `signoff/pending`: setup -51.4 ps at SS and hold -18.5 ps at FF
   (`slack`), 12 pins over the slew limit (`electrical`), 2,760 router
   violations (`routing`), 53 shorts and the supply port labels (`lvs`),
-  and `gatesim`; `drc` had not finished. No ECO stage has run. The next pass routes the
+  334 deck markers (`drc`) and `gatesim`. No ECO stage has run. The next pass routes the
   head's clock tree stage (top run 9, trial e), which starts with fewer
   hold buffers and better timing on the global routes, and then closes the
   rest by an ECO stage on the routed database.
