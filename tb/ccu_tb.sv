@@ -85,6 +85,15 @@ module ccu_tb;
     end
   endfunction
 
+  // Assertions are held off until the first core reset ends. A partition's bank_rst_n comes from a top
+  // register that follows the core reset one clock edge late, so from an arbitrary start state the
+  // partition runs for that edge before it is reset.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
