@@ -46,6 +46,12 @@ updates. Events accepted meanwhile wait in the staging buffer. To run on
 eight banks after a core reset, the north row is powered up as below. A
 ring reset alone changes no configuration and needs no action.
 
+Each partition takes its reset from a register of the top, one ``clk`` edge
+after the core reset reaches the top's flip-flops. In a simulation that
+starts from an arbitrary state, the partitions run for that edge before
+they are reset, so the assertions of the RTL must be held off until
+``rst_n`` first rises, as the project's testbench does.
+
 Ring addressing
 ---------------
 
