@@ -38,9 +38,11 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 
-# Each SRAM gets a buffer of its own beside its clk pin, fed from the input net of the nearest leaf
-# buffer, so that it sees about the arrival of its neighbouring registers. A BUFx4 drives the 25 fF
-# pin within the slew limit, and a BUFx12 there made the partition's worst static drop.
+# Each SRAM gets a buffer of its own, fed from the input net of the nearest leaf buffer, so that it
+# sees about the arrival of its neighbouring registers. A BUFx8 drives the 25 fF pin, where a BUFx4
+# gave 88 ps of slew at SS (bank run 9) against the 60 ps of the clock slew check. The buffer goes in
+# the first row above the macro's halo, since in the channel beside the pin it sat on rails that the
+# straps do not reach (1.92 mV of drop with a BUFx8, bank run 10).
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -50,7 +52,7 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "no leaf buffers of the clock tree"
 }
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
@@ -70,7 +72,8 @@ foreach pin $sram_clocks {
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] - [to_dbu $macro_halo]}] $pin_y
+  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] - [to_dbu $macro_halo]}] \
+    [expr {[[[$pin getInst] getBBox] yMax] + [to_dbu $macro_halo]}]
   $buffer setPlacementStatus PLACED
   puts [format "sram clock: %s from the input of %s, %.1f um away" $macro_name [$nearest getName] \
     [expr {$best / double([$block getDbUnitsPerMicron])}]]
