@@ -15,37 +15,42 @@ inside the partitions (flat timing covers them).
 
 .. image:: ccu_bank_routed.png
 
-======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
-Run     Stage reached                                     WNS     TNS     Hold    Overflow  DRC  Area (um2), outline (um)       Record
-======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
-bank 1  scan; placement stopped                           --      --      --      --        --   1,524, core 99.3 x 82.6        `bank_01_scan_supplies.rst`_
-bank 2  placement                                         0.226   0.000   0.005   0         --   about 1,504, core 99.3 x 82.6  `bank_02_scan_enable.rst`_
-bank 3  placement                                         0.171   0.000   0.006   0         --   1,515, core 99.3 x 82.6        `bank_03_placed.rst`_
-bank 4  placement, clean rebuild                          0.171   0.000   0.006   0         --   1,515, core 99.3 x 82.6        `bank_03_placed.rst`_
-bank 5  placement                                         0.204   0.000   0.009   0         --   1,512, die 101.5 x 84.8        `bank_03_placed.rst`_
-bank 6  clock tree, global route; detailed route stopped  0.148   0.000   0.004   0         --   1,753, die 101.5 x 84.8        `bank_04_route.rst`_
-bank 7  GDS, whole sign-off run (FAIL)                    0.174   0.000   0.005   0         0    1,755, die 101.5 x 84.8        `bank_05_signoff.rst`_
-top 1   placement                                         0.024   0.000   0.004   --        --   6,364, die 431.7 x 212.2       `ccu_top_place.rst`_
-top 2   placement                                         0.018   0.000   0.004   0         --   6,442, die 431.9 x 212.0       `ccu_top_place.rst`_
-top 3   placement, wider mesh                             0.031   0.000   0.004   0         --   6,394, die 431.9 x 212.0       `ccu_top_place.rst`_
-top 4   placement, later RTL                              0.031   0.000   0.004   0         --   6,394, die 431.9 x 212.0       `ccu_top_place.rst`_
-top 5   placement, 20 entries                             0.028   0.000   0.005   0         --   6,706, die 431.9 x 214.1       `ccu_top_place.rst`_
-bank 8  GDS, whole sign-off run (FAIL on ir)              0.183   0.000   0.003   0         0    1,755, die 101.5 x 84.8        `bank_06_signoff.rst`_
-bank 9  GDS, whole sign-off run, SIGNOFF PASS             0.179   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `bank_06_signoff.rst`_
-top 6   clock tree trials a to g (record)                 0.022   0.000   -0.002  --        --   8,105, die 431.9 x 214.1       `ccu_top_cts.rst`_
-top 7   clock tree; stopped at global route               0.023   0.000   -0.054  --        --   8,056, die 431.9 x 214.1       `ccu_top_cts.rst`_
-top 8   GDS, whole sign-off run (FAIL)                    -0.051  -2.712  -0.018  0         --   8,116, die 431.9 x 214.1       `ccu_top_route.rst`_
-top 9   clock tree trials a to e, global route (record)   -0.030  -0.511  -0.007  0         --   7,837, die 431.9 x 214.1       `ccu_top_balance.rst`_
-======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
+=======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
+Run      Stage reached                                     WNS     TNS     Hold    Overflow  DRC  Area (um2), outline (um)       Record
+=======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
+bank 1   scan; placement stopped                           --      --      --      --        --   1,524, core 99.3 x 82.6        `bank_01_scan_supplies.rst`_
+bank 2   placement                                         0.226   0.000   0.005   0         --   about 1,504, core 99.3 x 82.6  `bank_02_scan_enable.rst`_
+bank 3   placement                                         0.171   0.000   0.006   0         --   1,515, core 99.3 x 82.6        `bank_03_placed.rst`_
+bank 4   placement, clean rebuild                          0.171   0.000   0.006   0         --   1,515, core 99.3 x 82.6        `bank_03_placed.rst`_
+bank 5   placement                                         0.204   0.000   0.009   0         --   1,512, die 101.5 x 84.8        `bank_03_placed.rst`_
+bank 6   clock tree, global route; detailed route stopped  0.148   0.000   0.004   0         --   1,753, die 101.5 x 84.8        `bank_04_route.rst`_
+bank 7   GDS, whole sign-off run (FAIL)                    0.174   0.000   0.005   0         0    1,755, die 101.5 x 84.8        `bank_05_signoff.rst`_
+top 1    placement                                         0.024   0.000   0.004   --        --   6,364, die 431.7 x 212.2       `ccu_top_place.rst`_
+top 2    placement                                         0.018   0.000   0.004   0         --   6,442, die 431.9 x 212.0       `ccu_top_place.rst`_
+top 3    placement, wider mesh                             0.031   0.000   0.004   0         --   6,394, die 431.9 x 212.0       `ccu_top_place.rst`_
+top 4    placement, later RTL                              0.031   0.000   0.004   0         --   6,394, die 431.9 x 212.0       `ccu_top_place.rst`_
+top 5    placement, 20 entries                             0.028   0.000   0.005   0         --   6,706, die 431.9 x 214.1       `ccu_top_place.rst`_
+bank 8   GDS, whole sign-off run (FAIL on ir)              0.183   0.000   0.003   0         0    1,755, die 101.5 x 84.8        `bank_06_signoff.rst`_
+bank 9   GDS, whole sign-off run, SIGNOFF PASS             0.179   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `bank_06_signoff.rst`_
+top 6    clock tree trials a to g (record)                 0.022   0.000   -0.002  --        --   8,105, die 431.9 x 214.1       `ccu_top_cts.rst`_
+top 7    clock tree; stopped at global route               0.023   0.000   -0.054  --        --   8,056, die 431.9 x 214.1       `ccu_top_cts.rst`_
+top 8    GDS, whole sign-off run (FAIL)                    -0.051  -2.712  -0.018  0         --   8,116, die 431.9 x 214.1       `ccu_top_route.rst`_
+top 9    clock tree trials a to e, global route (record)   -0.030  -0.511  -0.007  0         --   7,837, die 431.9 x 214.1       `ccu_top_balance.rst`_
+bank 10  GDS, sign-off stopped (FAIL on ir)                --      --      --      0         0    1,756, die 101.5 x 84.8        `bank_07_sram_clock.rst`_
+bank 11  GDS, whole sign-off run, SIGNOFF PASS             0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `bank_07_sram_clock.rst`_
+top 9    GDS, whole sign-off run (FAIL)                    -0.051  -9.734  -0.011  0         --   7,869, die 431.9 x 214.1       `ccu_top_signoff.rst`_
+=======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 9 and top run 8 are the current state. Bank run 9 is signed off
-(whole sign-off run, SIGNOFF PASS). Top run 8 rests on the partition views
-of bank run 9 and reached GDS after three detailed-route passes. Its row
-gives sign-off's figures (setup at SS, hold at FF) and the standard-cell
-area of the routed top. Its DRC column is empty for want of width: the
-router left 2,760 violations and the kit's deck found 334 markers. Its whole sign-off run failed, and each miss is listed in
-``signoff/pending``. Top run 9 changed only the clock tree stage, on top run
-8's placement, and reached global routing. The top's floorplan and grid are
+Bank run 11 and top run 9 are the current state. Bank runs 9 and 11 are
+signed off (whole sign-off runs, SIGNOFF PASS), and bank run 11 also
+passes the project's clock slew check. Top run 9 rests on the partition
+views of bank run 9 and reached GDS after three detailed-route passes. Its
+row gives sign-off's figures (setup at SS, hold at FF) and the
+standard-cell area of the routed top. Its DRC column is empty for want of
+width: the router left 3,007 violations and the kit's deck found 378
+markers. Its whole sign-off run failed, and each miss is listed in
+``signoff/pending``. Bank run 10's figures were not recorded, since its
+sign-off run was stopped once ``ir`` had failed. The top's floorplan and grid are
 recorded in `ccu_top_floorplan.rst`_, its static IR estimate in
 `ccu_top_ir.rst`_, and the project's own gate-level checks in
 `checks_scan_reset.rst`_. The checks of the flow and of the floorplan were
@@ -66,3 +71,5 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_route.rst: ccu_top_route.rst
 .. _ccu_top_balance.rst: ccu_top_balance.rst
 .. _checks_scan_reset.rst: checks_scan_reset.rst
+.. _bank_07_sram_clock.rst: bank_07_sram_clock.rst
+.. _ccu_top_signoff.rst: ccu_top_signoff.rst
