@@ -131,7 +131,8 @@ Own checks
 ----------
 
 Each on the routed top of top run 9, with the routed partitions of bank
-run 9:
+run 9. ``flat-timing`` was run again once the four-bank constraints were
+fixed, and gave the same figures:
 
 ==========================  ======  ==========================================================
 Check                       Result  Figures

@@ -37,8 +37,8 @@ been built on bank run 11's views, and no ECO stage has run.
 
 The RTL is frozen at commit 134538a (plan, RTL freeze). Since then only
 the bench changed, to hold assertions off until the first core reset ends
-(commit 357f1cd). A clean checkout of commit 660d519 passed `make ci` with
-an empty HOME in 19 minutes (9 passed, 0 failed), coverage included.
+(commit 357f1cd). A clean checkout of commit 29495b9 passed `make ci` with
+an empty HOME in 16 minutes (9 passed, 0 failed), coverage included.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
