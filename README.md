@@ -35,9 +35,9 @@ flush, reset and clamp simulation, level metrics and the IR estimate pass.
 Figures below are sign-off's unless named otherwise. The top has not yet
 been built on bank run 11's views, and no ECO stage has run.
 
-The RTL is frozen at commit 134538a (plan, RTL freeze). Since then only
-the bench changed, to hold assertions off until the first core reset ends
-(commit 357f1cd). A clean checkout of commit 29495b9 passed `make ci` with
+The RTL is frozen at commit 134538a (plan, RTL freeze) and has not
+changed since. The bench has, most recently to hold assertions off until
+the first core reset ends (commit 357f1cd). A clean checkout of commit 29495b9 passed `make ci` with
 an empty HOME in 16 minutes (9 passed, 0 failed), coverage included.
 
 | Target | Specification | Measured | Run |
