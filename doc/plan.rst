@@ -387,9 +387,10 @@ Clocks and timing
 to ``clk``. In scan shift both run at 100 MHz. ``clk`` enters on the west
 edge at the spine. Each partition builds its own tree from its ``clk`` pin
 on the spine edge, and the SRAM clock pins join its register tree, each
-through a buffer beside the pin fed from the nearest leaf buffer's input.
-The partition's registers see the clock about 215 ps after its pin at SS
-(bank run 9).
+through a ``BUFx8`` fed from the nearest leaf buffer's input. The buffer
+stands in the first row above the macro's halo rather than in the channel
+beside the pin, whose rows the straps do not reach. The partition's
+registers see the clock about 215 ps after its pin at SS (bank run 9).
 
 The top's tree serves only the top's own registers. The tree builder keeps
 the registers below one clock gate within a few picoseconds of each other
@@ -486,7 +487,10 @@ Mode            Level         ``clk``      ring_clk    Conditions
 ==============  ============  ===========  ==========  =============================================
 
 In ``four_bank`` the clamp pass net is set to 0 by case analysis, so paths
-from banks 4 to 7 end at the clamps.
+from banks 4 to 7 end at the clamps. The case is set ahead of the port
+budgets, because the clamped enables also stop the clock at the north
+column queues' clock gates, and the budgets' reference register must be
+one that the clock reaches.
 
 Mode changes
 ~~~~~~~~~~~~
