@@ -78,3 +78,7 @@ min = 99.9
 [[goal]]
 figure = "bench_eviction_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 100000
