@@ -1,0 +1,1 @@
+s/u_bank_7}/u_bank_8}/

@@ -1,0 +1,1 @@
+s/-isolation_signal north_pass/-isolation_signal scan_mode/
