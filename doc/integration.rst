@@ -30,6 +30,34 @@ and 4 rows, with 9 ``VDD``, 9 ``VDD_SW`` and 18 ``VSS`` bumps. Their
 positions are given in Dunmore-CCU plan, Power grid and bumps. ``VSS`` is
 shared by both rails.
 
+The UPF (``upf/ccu_top.upf``) places banks 4 to 7 in the power domain
+``SWITCHED`` on ``VDD_SW`` and the rest of the slice in ``TOP`` on ``VDD``.
+Every output of ``SWITCHED`` enters the always-on top through a kit AND gate
+(``ccu_clamp``, instances ``u_clamp_4`` to ``u_clamp_7``), and the UPF states
+these gates as the isolation strategy ``switched_outputs``:
+
+=====================  ==========================================
+Field                  Value
+=====================  ==========================================
+Isolation signal       ``north_pass``
+Isolation sense        low
+Clamp value            0
+Location               parent (the always-on top)
+=====================  ==========================================
+
+``north_pass`` is low while bit 1 of ``CONTROL`` is set and ``scan_mode`` is
+low. The clamps are ordinary gates, and no isolation cell is to be inserted.
+Note that the UPF does not name the clamp instances, so a tool that inserts
+isolation from the UPF must be told to keep to the existing gates.
+
+``make upf-read`` reads the UPF with OpenROAD on the top's synthesized
+netlist. OpenROAD implements none of the supply, supply set and power state
+commands, so the read lists those lines and does not check them. It fails on
+any other command or option that OpenROAD does not know, on any warning of
+the reader, on a domain element that is no instance, on an isolation signal
+that is no net, and on an output of ``SWITCHED`` that drives anything but a
+gate on the isolation signal.
+
 Clocks and resets
 -----------------
 
