@@ -580,8 +580,10 @@ Power state     ``VDD``    ``VDD_SW``  Modes
 
 Isolation is done by the RTL clamps on the outputs of ``SWITCHED``, with a
 clamp value of 0 and an enable of clamp control AND NOT ``scan_mode``. The
-UPF therefore gives the outputs of ``SWITCHED`` no isolation strategy of its
-own, so that no tool inserts further isolation cells. The clamps are checked
+UPF states this as the isolation strategy of the outputs of ``SWITCHED``
+(signal ``north_pass``, active low, clamp value 0, in the parent), and the
+clamps' kit AND gates implement it, so no isolation cell is inserted. The
+build reads the UPF with OpenROAD on the synthesized top. The clamps are checked
 by the four-bank simulation of the netlist with the outputs of banks 4 to 7
 forced unknown, in which no unknown may reach an always-on flip-flop or
 port.
