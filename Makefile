@@ -148,7 +148,9 @@ ci:
 	  "floorplan-check-bank=$(MAKE) check-bank" \
 	  "scan-flush-bank=$(MAKE) scan-flush-bank" \
 	  "early-bank=$(MAKE) early-bank" \
-	  "early-top=$(MAKE) early-top-synth BANK_DATABASE=$(BANK)/5_place.odb BANK_SPEF="
+	  "early-top=$(MAKE) early-top-synth BANK_DATABASE=$(BANK)/5_place.odb BANK_SPEF=" \
+	  "upf-read=$(MAKE) upf-read" \
+	  "upf-read-bad=$(MAKE) upf-read-bad"
 
 # the top's constraints on its synthesized netlist, as CI holds them
 .PHONY: early-top-synth
