@@ -34,7 +34,7 @@ Fix
 Results
 -------
 
-The views were written again from bank run 11 with the changed script, by the commands of ``do-views-top`` with ``TOP=build/ccu_top_r11`` and one thread. Both sides were then timed with ``scripts/view_compare.tcl`` on the netlist and SPEF of top run 9 and ``constraints/ccu_top.eight_bank.sdc``. Before is the run 9 view against the bank run 9 netlist, after is the new run 11 view against the bank run 11 netlist. The difference is the view's slack less the flat slack, so a positive figure is an optimistic view. Slacks are in ps, and the worst path through each pin group is taken on each side.
+The views were written again from bank run 11 with the changed script, by the commands of ``do-views-top`` with ``TOP=build/ccu_top_r11`` and one thread. Both sides were then timed with ``scripts/view_compare.tcl`` on the netlist and SPEF of top run 9 and ``constraints/ccu_top.eight_bank.sdc``. The figures came from a working copy of that script which differed only in the names of its environment variables, and the committed script has not been run again. Before is the run 9 view against the bank run 9 netlist, after is the new run 11 view against the bank run 11 netlist. The difference is the view's slack less the flat slack, so a positive figure is an optimistic view. Slacks are in ps, and the worst path through each pin group is taken on each side.
 
 .. table:: SS, eight-bank mode
 
