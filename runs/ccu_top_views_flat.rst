@@ -1,7 +1,7 @@
 Top: partition views against flat timing
 ========================================
 
-Flat timing of top run 9 failed a path from ``u_bank_4`` to the staging buffer that the hierarchical timing on the partition's Liberty views passed by less. This record compares both at the partition pins and gives the cause and the fix in the views.
+Flat timing of top run 9 found a path from ``u_bank_4`` through its clamp to the staging buffer 9 ps worse than the hierarchical timing on the partition's Liberty views showed it. This record compares both at the partition pins and gives the cause and the fix in the views.
 
 Reports
 -------
@@ -34,7 +34,7 @@ Fix
 Results
 -------
 
-The views were written again from bank run 11 with the changed script, by the commands of ``do-views-top`` with ``TOP=build/ccu_top_r11`` and one thread. Both sides were then timed with ``scripts/view_compare.tcl`` on the netlist and SPEF of top run 9 and ``constraints/ccu_top.eight_bank.sdc``. The figures came from a working copy of that script which differed only in the names of its environment variables, and the committed script has not been run again. Before is the run 9 view against the bank run 9 netlist, after is the new run 11 view against the bank run 11 netlist. The difference is the view's slack less the flat slack, so a positive figure is an optimistic view. Slacks are in ps, and the worst path through each pin group is taken on each side.
+The views were written again from bank run 11 with the changed script, by the commands of ``do-views-top`` with ``TOP=build/ccu_top_r11`` and one thread. Both sides were then timed with ``scripts/view_compare.tcl`` on the netlist and SPEF of top run 9 and ``constraints/ccu_top.eight_bank.sdc``. The figures came from a working copy of that script which differed only in the names of its environment variables. The committed script, run again on both sides at SS with bank run 11, gave the same reports. Before is the run 9 view against the bank run 9 netlist, after is the new run 11 view against the bank run 11 netlist. The difference is the view's slack less the flat slack, so a positive figure is an optimistic view. Slacks are in ps, and the worst path through each pin group is taken on each side.
 
 .. table:: SS, eight-bank mode
 
@@ -93,8 +93,8 @@ Open items
 
 Setup from the partition outputs now agrees within 1 ps, and the failing credit path of ``u_bank_4`` reads the same on the view as flat. With bank run 11 it fails by 42 ps either way. That path is a top fault and is not fixed here.
 
-Hold from the partition outputs is now 10 to 15 ps optimistic on the view at SS and 5 to 7 ps at FF. ``write_timing_model`` writes one clock-to-output arc from the late arrival, which the top then derates by 0.95, while the flat early path inside the partition is shorter than that. The fix moved the late arrival up by the clock edge, so this gap grew by about 8 ps at SS and 4 ps at FF. It is not fixed, and the top's hold at the partition outputs must be judged by flat timing until it is.
+Hold from the partition outputs is now 10 to 15 ps optimistic on the view at SS and 5 to 7 ps at FF. ``write_timing_model`` writes one clock-to-output arc, from the late arrival, and the top derates it by 0.95 for hold. The kit's pin capacitances have ranges, so the early path inside the partition also sees lighter loads. Bank run 11 alone at SS, with 27 ps at ``clk``, reached ``req_credit`` at 337.37 ps late (321.3 ps without derates) and 293.09 ps early (308.5 ps without derates), so the view's early arc is about 12 ps long. The fix raised the late arrival by the clock edge, so this gap grew by about 8 ps at SS and 4 ps at FF. It is not fixed, since the tool writes no early arc, and the top's hold at the partition outputs must be judged by flat timing until it is.
 
-Setup into the request inputs stays about 41 ps optimistic. The spine's request bus reaches the partitions with transitions of 272 ps at SS and 617 ps at FF at its drivers in top run 9, the latter over the kit's 320 ps limit, and the first cell inside the partition is slower than any characterization at 320 ps gives. These paths have about 490 ps of slack.
+Setup into the request inputs stays about 41 ps optimistic at SS and 38 ps at FF. The spine's request bus reaches the partition pins with transitions of up to 277 ps at SS (``req_operands[66]``) and 617 ps at FF (``req_index[0]``) in top run 9, the latter over the kit's 320 ps limit, so the first cell inside the partition is slower than a characterization at 320 ps gives. These paths have about 490 ps of slack at SS. The transition at FF was not followed up.
 
 Only eight-bank mode, banks 0 and 4 and the SS and FF corners were compared. The TT view was written but not compared. The top was not rebuilt on the new views, and sign-off was not run on them.
