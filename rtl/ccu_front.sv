@@ -40,6 +40,11 @@ module ccu_front #(
 
   logic s2_valid;
   logic [STAGE_ENTRIES-1:0] s2_hit;
+  logic [STAGE_ENTRIES-1:0] s2_hit_bytes;
+  logic [STAGE_ENTRIES-1:0] s2_hit_packets;
+  logic [STAGE_ENTRIES-1:0] s2_hit_timestamp;
+  logic [STAGE_ENTRIES-1:0] s2_hit_flags;
+  logic [STAGE_ENTRIES-1:0] s2_hit_sequence;
   logic [11:0] s2_conn;
   logic [95:0] s2_increment;
   logic s2_merge;
@@ -133,10 +138,31 @@ module ccu_front #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-      s2_hit <= '0;
     end else begin
       s2_valid <= s1_valid & ~stall;
+    end
+  end
+
+  // hit select copies
+  // s2_hit drives the control logic and each record field group has its own
+  // copy, so that no register drives the whole read mux. keep stops synthesis
+  // from merging the equal registers back into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_hit <= '0;
+      s2_hit_bytes <= '0;
+      s2_hit_packets <= '0;
+      s2_hit_timestamp <= '0;
+      s2_hit_flags <= '0;
+      s2_hit_sequence <= '0;
+    end else begin
       s2_hit <= hit;
+      s2_hit_bytes <= hit;
+      s2_hit_packets <= hit;
+      s2_hit_timestamp <= hit;
+      s2_hit_flags <= hit;
+      s2_hit_sequence <= hit;
     end
   end
 
@@ -156,7 +182,11 @@ module ccu_front #(
     head_record = '0;
     head_conn = '0;
     for (int i = 0; i < STAGE_ENTRIES; i++) begin
-      read_record = read_record | ({120{s2_hit[i]}} & entry_record[i]);
+      read_record[31:0] = read_record[31:0] | ({32{s2_hit_bytes[i]}} & entry_record[i][31:0]);
+      read_record[47:32] = read_record[47:32] | ({16{s2_hit_packets[i]}} & entry_record[i][47:32]);
+      read_record[79:48] = read_record[79:48] | ({32{s2_hit_timestamp[i]}} & entry_record[i][79:48]);
+      read_record[87:80] = read_record[87:80] | ({8{s2_hit_flags[i]}} & entry_record[i][87:80]);
+      read_record[119:88] = read_record[119:88] | ({32{s2_hit_sequence[i]}} & entry_record[i][119:88]);
       head_record = head_record | ({120{head_select[i]}} & entry_record[i]);
       head_conn = head_conn | ({12{head_select[i]}} & entry_tag[i]);
     end
@@ -272,6 +302,9 @@ module ccu_front #(
   // checks
   merge_into_live: assert property (@(posedge clk) disable iff (!rst_n) !s2_merge || (|(s2_hit & entry_valid)))
     else $error("ccu_front: merge into a freed staging entry");
+
+  hit_copies_equal: assert property (@(posedge clk) disable iff (!rst_n) (s2_hit_bytes == s2_hit) && (s2_hit_packets == s2_hit) && (s2_hit_timestamp == s2_hit) && (s2_hit_flags == s2_hit) && (s2_hit_sequence == s2_hit))
+    else $error("ccu_front: staging hit select copies differ");
 
   alloc_into_free: assert property (@(posedge clk) disable iff (!rst_n) !s2_alloc || (|(tail_select & (~entry_valid | leaving))))
     else $error("ccu_front: allocation into a live staging entry");
