@@ -6,13 +6,16 @@ source flow/ccu_top/corners.tcl
 set ::clock_tree_built 1
 load_top_corners $::env(TOP_START) $::env(TOP_SDC)
 
-# detailed route on the global route's guides
-# The first pass over top run 8 took 64 minutes on 8 threads and the second was not a third done after
-# 35 more, so the top's route ends with the router's iteration that ccu_top.mk gives, counted from 0,
-# and what is left is listed and goes to the ECO stage.
+# detailed route on the global route's guides, to the router's own end
+# Each pass writes its violations, so that the map of the first pass can be drawn. A trial may stop
+# after a given pass (TOP_ROUTE_END_ITER), which make never sets.
+set end_iter {}
+if {[info exists ::env(TOP_ROUTE_END_ITER)]} {
+  set end_iter [list -droute_end_iter $::env(TOP_ROUTE_END_ITER)]
+}
 repair_antennas
 detailed_route -output_drc [stage_report 7_route_drc.rpt] -output_maze [stage_report 7_route_maze.log] \
-  -droute_end_iter $::env(TOP_ROUTE_PASSES) -verbose 1
+  -drc_report_iter_step 1 -verbose 1 {*}$end_iter
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }

@@ -59,10 +59,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# The spine is sized for 32% of the cell area after the scan swap, which routed cells and repair bring to
+# about the partition's 37%. At 45% (top run 9) the routed spine held 53%, and the detailed router left
+# 22,950 violations after its first pass, mostly pin access on M2 and M3.
 set channel 6.0
 set margin 4.0
 set spine_halo 0.54
-set spine_utilization 0.45
+set spine_utilization 0.32
 set die_width [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set row_area [expr {($cell_area / $spine_utilization) / ($die_width - 2 * $margin)}]
@@ -74,6 +77,9 @@ set spine_top [expr {$south_top + $spine_height}]
 set die_height [expr {ceil(($spine_top + $bank_height + $margin) / $row_height) * $row_height}]
 puts [format "top cells: %d, area after scan swap %.0f um2 (%d flip-flops)" [expr {[llength [$block getInsts]] - 8}] $cell_area $flops]
 puts [format "spine: %.2f um (%d rows at %.0f%%), outline %.3f x %.3f um" $spine_height $spine_rows [expr {100 * $spine_utilization}] $die_width $die_height]
+if {$die_width * $die_height > 100000} {
+  error [format "outline of %.0f um2 over the 100,000 um2 goal" [expr {$die_width * $die_height}]]
+}
 
 # outline and rows
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t

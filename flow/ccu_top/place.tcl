@@ -20,9 +20,9 @@ foreach row [$block getRows] {
 }
 
 # pins follow the placed logic, then timing-driven placement
-global_placement -skip_io -density 0.6
+global_placement -skip_io -density 0.5 -bin_grid_count 256
 place_top_pins [expr {$spine_bottom - 0.54}] [expr {$spine_top + 0.54}]
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1 -bin_grid_count 256
 
 # port buffers and electrical repair
 # the test controls are left free here, or their nets of over 10,000 scan flip-flops would get no buffer tree
@@ -33,6 +33,7 @@ estimate_parasitics -placement
 repair_design
 read_sdc $::env(TOP_SDC)
 repair_design
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
@@ -50,6 +51,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TO
 write_db $::env(TOP_RESULT)
 
 # congestion of the spine
-set_global_routing_layer_adjustment M2-M7 0.3
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.3
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $::env(TOP_REPORTS)/5_place_congestion.rpt -allow_congestion -verbose

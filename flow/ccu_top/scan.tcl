@@ -42,7 +42,9 @@ global_connect
 puts "scan flip-flops: [dict size $domain]"
 
 # rough placement, only to order the chains by location
-global_placement -skip_io -density 0.5
+# With its own choice of 512 by 512 bins (0.84 by 0.45 um) on the 228 um outline the placer diverged
+# (GPL-0305), so the grid is set to bins about three rows tall.
+global_placement -skip_io -density 0.5 -bin_grid_count 256
 
 set die [$block getDieArea]
 set die_right [$die xMax]
