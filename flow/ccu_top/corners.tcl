@@ -14,6 +14,9 @@ proc load_top_corners {odb sdc} {
   source $::env(TOP_PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_wire_rc -clock -layer M5
+
+  # a free site each side of every cell for pin access on M1 and M2
+  set_placement_padding -global -left 1 -right 1
 }
 
 proc stage_report {name} {
@@ -61,4 +64,68 @@ proc block_macros {} {
     }
   }
   return $macros
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+
+# clock drivers sized up one step a round while their loads see more than target_ps at SS
+proc size_clock_drivers {target_ps refresh} {
+  set steps_by_family {
+    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  }
+  set scenes [list [sta::find_scene slow]]
+  for {set round 1} {$round <= 4} {incr round} {
+    set drivers {}
+    foreach name [clock_network_pins clk] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "input"} continue
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+        }
+      }
+      if {$slew <= $target_ps} continue
+      set driver [clock_driver [sta::sta_to_db_pin $pin]]
+      if {$driver ne ""} {
+        dict set drivers [$driver getName] [[$driver getMaster] getName]
+      }
+    }
+    set sized 0
+    set at_largest {}
+    dict for {name master} $drivers {
+      set next ""
+      foreach steps $steps_by_family {
+        set index [lsearch -exact $steps $master]
+        if {$index >= 0 && $index < [llength $steps] - 1} {
+          set next [lindex $steps [expr {$index + 1}]]
+        }
+      }
+      if {$next eq ""} {
+        lappend at_largest "$name ($master)"
+        continue
+      }
+      replace_cell $name $next
+      incr sized
+    }
+    uplevel #0 $refresh
+    lassign [clock_slew clk slow] slew slew_pin
+    puts [format "clock sizing round %d: %d drivers sized, worst slew %.1f ps at %s" $round $sized $slew $slew_pin]
+    if {[llength $at_largest]} {
+      puts "clock drivers at their largest size over the target: [join $at_largest {, }]"
+    }
+    if {$sized == 0} break
+  }
 }

@@ -148,6 +148,14 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# clock drivers sized to the slew limit at SS
+# The routed tree read about 10 ps more slew than this estimate (top run 9: 58.0 ps after the tree,
+# 67.9 ps on the extracted layout), so drivers are sized for 45 ps here, before the branches are
+# balanced. Collector queue gates of ICGx1 drove their branch at 59 ps even at FF.
+size_clock_drivers 45.0 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+
 # partition insertion delay, from the slow view's clk pin
 set view [lsearch -inline -glob $::env(TOP_SLOW_LIBS) *ccu_bank_SS.lib]
 set channel [open $view]
@@ -172,19 +180,6 @@ set bank_arrival [mean_arrival $bank_pins]
 # buffer that feeds no clock gate. The tree builder keeps a branch within a few ps but left the
 # branches 460 to 545 ps apart at SS (top run 8), and the shift paths between neighbours on different
 # branches took 7,600 of its 10,648 hold buffers.
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      return [$driver getInst]
-    }
-  }
-  return ""
-}
-
 set gate_feeders {}
 foreach inst [$block getInsts] {
   if {[cell_kind [$inst getMaster]] ne "clock_gate"} continue
