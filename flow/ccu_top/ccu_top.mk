@@ -20,10 +20,11 @@ top_libs = $(foreach vt,$(TOP_VT),$(foreach family,AO INVBUF OA SIMPLE,$(firstwo
 TOP_ENV := TOP_PLATFORM_DIR=$(TOP_PLATFORM) TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
   TOP_LEFS="$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/ccu_bank.lef" \
   TOP_SLOW_LIBS="$(call top_libs,SS) $(TOP_VIEWS)/ccu_bank_SS.lib" TOP_FAST_LIBS="$(call top_libs,FF) $(TOP_VIEWS)/ccu_bank_FF.lib" \
+  TOP_TYPICAL_LIBS="$(call top_libs,TT) $(TOP_VIEWS)/ccu_bank_TT.lib" \
   TOP_REPORTS=$(TOP)/reports \
   TOP_BANK_POWER=$(TOP_VIEWS)/ccu_bank_power_SS.rpt
 
-.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top gds-top ir-top ir-final-top ir-final-top-bad \
+.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top eco-top gds-top ir-top ir-final-top ir-final-top-bad \
   picture-top early-top clean-top
 
 # partition views, one session a corner, from the bank's SDC less its driving cell
@@ -88,10 +89,8 @@ cts-top: place-top
 	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/6_cts.odb \
 	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
 
-# global route and repair, then detailed routing on eight threads, pinned so that the run repeats
-# the detailed router's last iteration, counted from 0: three passes
+# global route and repair, then detailed routing on twelve threads, pinned so that the run repeats
 TOP_ROUTE_CORES := 12
-TOP_ROUTE_PASSES := 2
 
 route-grt-top: cts-top
 	$(STAGE) $(TOP)/7_1_grt.odb $(TOP)/6_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/route.tcl -- \
@@ -99,16 +98,23 @@ route-grt-top: cts-top
 	  $(OPENROAD) -log $(TOP)/logs/7_1_grt.log flow/ccu_top/route.tcl
 
 route-top: route-grt-top
-	STAGE_SETTINGS="passes $(TOP_ROUTE_PASSES)" $(STAGE) $(TOP)/7_route.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/detail.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) \
+	$(STAGE) $(TOP)/7_route.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/detail.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_route.log flow/ccu_top/detail.tcl
+
+# ECO on the routed top: clock driver sizing, slew, hold at three corners and setup on the extracted
+# layout, routed again where cells changed
+eco-top: route-top
+	$(STAGE) $(TOP)/7_2_eco.odb $(TOP)/7_route.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_TT.lib $(TOP_CORNER_TCL) flow/ccu_top/eco.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_route.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_2_eco.odb \
+	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_2_eco.log flow/ccu_top/eco.tcl
 
 # the partitions' GDS is merged in, and the fakeram stays an empty cell
 TOP_GDS_LIBS := $(BANK_GDS_LIBS) $(BANK)/ccu_bank.gds
 
-gds-top: route-top
-	$(STAGE) $(TOP)/8_final.odb $(TOP)/7_route.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/finish.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/7_route.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/8_final.odb TOP_DIR=$(TOP) \
+gds-top: eco-top
+	$(STAGE) $(TOP)/8_final.odb $(TOP)/7_2_eco.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/finish.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_2_eco.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/8_final.odb TOP_DIR=$(TOP) \
 	  $(OPENROAD) -log $(TOP)/logs/8_final.log flow/ccu_top/finish.tcl
 	$(STAGE) $(TOP)/ccu_top.gds $(TOP)/8_final.def $(TOP)/klayout.lyt $(TOP_GDS_LIBS) -- \
 	  env GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=ccu_top -rd in_def=$(TOP)/8_final.def \
