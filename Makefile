@@ -16,7 +16,7 @@ PLATFORM_VARIABLES := PLATFORM_DIR PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS 
   BC_NLDM_LIB_FILES ADDITIONAL_LIBS TAP_CELL_NAME DONT_USE_CELLS MAKE_TRACKS
 
 .PHONY: all bank lint-bank platform-bank synth-bank floorplan-bank pdn-bank scan-bank place-bank \
-  check-bank early-bank image-bank clean-bank do-platform-bank do-synth-bank cts-bank route-bank gds-bank
+  check-bank early-bank image-bank clean-bank do-platform-bank do-synth-bank cts-bank route-bank eco-bank gds-bank
 
 all: bank
 
@@ -90,8 +90,15 @@ route-bank: cts-bank
 # the fakeram has no layout, so it stays an empty cell in the GDS
 BANK_GDS_LIBS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds-bank: route-bank
-	$(STAGE) $(BANK)/8_final.odb $(BANK)/7_route.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
+# hold at three corners and slew on the extracted partition, repaired and routed again only where missed
+eco-bank: route-bank
+	$(STAGE) $(BANK)/7_2_eco.odb $(BANK)/7_route.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
+	  flow/ccu_bank/corners.tcl flow/ccu_bank/eco.tcl -- \
+	  env $(BANK_ENV) BANK_TYPICAL_LIBS="$(call top_libs,TT) $(TOP_LIB_DIR)/fakeram_256x64.lib" \
+	  $(OPENROAD) -log $(BANK)/logs/7_2_eco.log flow/ccu_bank/eco.tcl
+
+gds-bank: eco-bank
+	$(STAGE) $(BANK)/8_final.odb $(BANK)/7_2_eco.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
 	  flow/ccu_bank/corners.tcl flow/ccu_bank/finish.tcl -- \
 	  env $(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/8_final.log flow/ccu_bank/finish.tcl
 	$(STAGE) $(BANK)/ccu_bank.gds $(BANK)/8_final.def $(BANK)/klayout.lyt $(BANK_GDS_LIBS) -- \

@@ -4,7 +4,7 @@ source flow/ccu_bank/settings.tcl
 source flow/ccu_bank/corners.tcl
 
 set ::clock_tree_built 1
-load_corners $::env(BANK_DIR)/7_route.odb $::env(BANK_SDC)
+load_corners $::env(BANK_DIR)/7_2_eco.odb $::env(BANK_SDC)
 
 # fill
 # every threshold flavour needs its own fill, because a gap takes the implant of its neighbours
