@@ -182,25 +182,13 @@ scan-flush-top: $(CHECK_TOP_DATABASE)
 reset-xsim-bank: $(CHECK_BANK_DATABASE)
 	scripts/reset_xsim.sh $(CHECK_BANK_DATABASE) build/checks/reset_xsim_bank
 
-# whole sign-off: both levels to GDS, the sign-off command at each level, then the project's own checks
-# The partition's run goes first, since the top's levels check reads it from build/signoff/ccu_bank.
+# whole sign-off: both levels to GDS, the sign-off command at each level and the project's own checks
 SIGNOFF_RUN_J := -j 8
 
 .PHONY: signoff signoff-bank signoff-top signoff-checks
 
 signoff:
-	$(MAKE) gds-bank gds-top
-	$(CHECKS) \
-	  "signoff-bank=$(MAKE) signoff-bank" \
-	  "signoff-top=$(MAKE) signoff-top" \
-	  "scan-flush-full=$(MAKE) scan-flush-full" \
-	  "reset-xsim-bank=$(MAKE) reset-xsim-bank CHECK_BANK_DATABASE=$(BANK)/8_final.odb" \
-	  "reset-xsim-top=$(MAKE) reset-xsim-top" \
-	  "clamp-xsim=$(MAKE) clamp-xsim" \
-	  "flat-timing=$(MAKE) flat-timing" \
-	  "level-metrics=$(MAKE) level-metrics" \
-	  "clock-slew=$(MAKE) clock-slew" \
-	  "ir-four-bank=$(MAKE) ir-final-top"
+	scripts/signoff_all.sh
 
 # SIGNOFF OPEN exits 0, so only a last line of SIGNOFF PASS counts here
 signoff-bank:

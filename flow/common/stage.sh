@@ -40,9 +40,14 @@ fi
 
 rm -f "$stamp"
 mkdir -p "$(dirname "$output")"
+start=$(date +%s)
 "$@"
 if [ ! -f "$output" ]; then
   echo "stage.sh: $output was not written" >&2
   exit 1
 fi
 echo "$digest" > "$stamp"
+
+# wall time of each stage that ran
+mkdir -p build
+echo "$(date -u +%FT%TZ) $output $(( $(date +%s) - start )) s" >> build/stage_times.txt

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# usage: signoff_all.sh
+# Both levels to GDS, the sign-off command at each level and the project's own checks, in one call.
+# The partition's sign-off and checks run beside the top's flow, and the top's own checks beside its
+# sign-off run. Each group's wall time goes to build/checks/signoff_times.txt and each stage's to
+# build/stage_times.txt.
+set -u -o pipefail
+
+mkdir -p build/checks
+times=build/checks/signoff_times.txt
+: > "$times"
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  "$@"
+  local status=$?
+  echo "$name: $(( $(date +%s) - start )) s, exit $status" | tee -a "$times"
+  return $status
+}
+
+# partition
+step gds-bank make --no-print-directory gds-bank || exit 1
+
+step bank-checks scripts/run_checks.sh \
+  "signoff-bank=make --no-print-directory signoff-bank SIGNOFF_RUN_J=-j3" \
+  "reset-xsim-bank=make --no-print-directory reset-xsim-bank CHECK_BANK_DATABASE=build/ccu_bank/8_final.odb" \
+  > build/checks/bank_group.txt 2>&1 &
+bank_group=$!
+
+# top
+step gds-top make --no-print-directory gds-top
+top_flow=$?
+wait $bank_group
+bank_status=$?
+cat build/checks/bank_group.txt
+if [ $top_flow -ne 0 ]; then
+  echo "SIGNOFF ALL FAIL: the top did not reach GDS"
+  exit 1
+fi
+
+# The top's levels check reads the partition's sign-off report, so it runs after the partition group.
+step top-signoff scripts/run_checks.sh "signoff-top=make --no-print-directory signoff-top" \
+  > build/checks/top_group.txt 2>&1 &
+top_group=$!
+step own-checks scripts/run_checks.sh \
+  "scan-flush-full=make --no-print-directory scan-flush-full" \
+  "reset-xsim-top=make --no-print-directory reset-xsim-top" \
+  "clamp-xsim=make --no-print-directory clamp-xsim" \
+  "flat-timing=make --no-print-directory flat-timing" \
+  "level-metrics=make --no-print-directory level-metrics" \
+  "clock-slew=make --no-print-directory clock-slew" \
+  "ir-four-bank=make --no-print-directory ir-final-top" \
+  "upf-read=make --no-print-directory upf-read" \
+  > build/checks/own_group.txt 2>&1
+own_status=$?
+wait $top_group
+top_status=$?
+cat build/checks/top_group.txt build/checks/own_group.txt
+
+if [ $bank_status -ne 0 ] || [ $top_status -ne 0 ] || [ $own_status -ne 0 ]; then
+  echo "SIGNOFF ALL FAIL: see build/checks"
+  exit 1
+fi
+echo "SIGNOFF ALL PASS"
