@@ -95,6 +95,6 @@ reason = "held stable from before the request rises until the acknowledge is see
 mode = "eight_bank"
 # bump feed points: three points on each M9 strap of the bump's own net under its 16 um pad,
 # written by flow/ccu_top/pdn.tcl to build/ccu_top/power_sources.toml (pasted below)
-sources.VDD = [["M9", 22.193, 34.510], ["M9", 22.193, 40.510], ["M9", 22.193, 46.510], ["M9", 13.860, 34.510], ["M9", 13.860, 40.510], ["M9", 13.860, 46.510], ["M9", 122.189, 34.510], ["M9", 122.189, 40.510], ["M9", 122.189, 46.510], ["M9", 113.856, 34.510], ["M9", 113.856, 40.510], ["M9", 113.856, 46.510], ["M9", 222.185, 34.510], ["M9", 222.185, 40.510], ["M9", 222.185, 46.510], ["M9", 213.852, 34.510], ["M9", 213.852, 40.510], ["M9", 213.852, 46.510], ["M9", 322.181, 34.510], ["M9", 322.181, 40.510], ["M9", 322.181, 46.510], ["M9", 313.848, 34.510], ["M9", 313.848, 40.510], ["M9", 313.848, 46.510], ["M9", 422.177, 34.510], ["M9", 422.177, 40.510], ["M9", 422.177, 46.510], ["M9", 413.844, 34.510], ["M9", 413.844, 40.510], ["M9", 413.844, 46.510], ["M9", 72.191, 84.510], ["M9", 72.191, 90.510], ["M9", 72.191, 96.510], ["M9", 63.858, 84.510], ["M9", 63.858, 90.510], ["M9", 63.858, 96.510], ["M9", 172.187, 84.510], ["M9", 172.187, 90.510], ["M9", 172.187, 96.510], ["M9", 163.854, 84.510], ["M9", 163.854, 90.510], ["M9", 163.854, 96.510], ["M9", 272.183, 84.510], ["M9", 272.183, 90.510], ["M9", 272.183, 96.510], ["M9", 263.850, 84.510], ["M9", 263.850, 90.510], ["M9", 263.850, 96.510], ["M9", 372.179, 84.510], ["M9", 372.179, 90.510], ["M9", 372.179, 96.510], ["M9", 363.846, 84.510], ["M9", 363.846, 90.510], ["M9", 363.846, 96.510]]
-sources.VSS = [["M9", 68.027, 34.510], ["M9", 68.027, 40.510], ["M9", 68.027, 46.510], ["M9", 59.694, 34.510], ["M9", 59.694, 40.510], ["M9", 59.694, 46.510], ["M9", 168.023, 34.510], ["M9", 168.023, 40.510], ["M9", 168.023, 46.510], ["M9", 159.690, 34.510], ["M9", 159.690, 40.510], ["M9", 159.690, 46.510], ["M9", 268.019, 34.510], ["M9", 268.019, 40.510], ["M9", 268.019, 46.510], ["M9", 259.686, 34.510], ["M9", 259.686, 40.510], ["M9", 259.686, 46.510], ["M9", 368.015, 34.510], ["M9", 368.015, 40.510], ["M9", 368.015, 46.510], ["M9", 359.682, 34.510], ["M9", 359.682, 40.510], ["M9", 359.682, 46.510], ["M9", 18.029, 84.510], ["M9", 18.029, 90.510], ["M9", 18.029, 96.510], ["M9", 9.696, 84.510], ["M9", 9.696, 90.510], ["M9", 9.696, 96.510], ["M9", 118.025, 84.510], ["M9", 118.025, 90.510], ["M9", 118.025, 96.510], ["M9", 109.692, 84.510], ["M9", 109.692, 90.510], ["M9", 109.692, 96.510], ["M9", 218.021, 84.510], ["M9", 218.021, 90.510], ["M9", 218.021, 96.510], ["M9", 209.688, 84.510], ["M9", 209.688, 90.510], ["M9", 209.688, 96.510], ["M9", 318.017, 84.510], ["M9", 318.017, 90.510], ["M9", 318.017, 96.510], ["M9", 309.684, 84.510], ["M9", 309.684, 90.510], ["M9", 309.684, 96.510], ["M9", 418.013, 84.510], ["M9", 418.013, 90.510], ["M9", 418.013, 96.510], ["M9", 409.680, 84.510], ["M9", 409.680, 90.510], ["M9", 409.680, 96.510], ["M9", 68.027, 134.510], ["M9", 68.027, 140.510], ["M9", 68.027, 146.510], ["M9", 59.694, 134.510], ["M9", 59.694, 140.510], ["M9", 59.694, 146.510], ["M9", 168.023, 134.510], ["M9", 168.023, 140.510], ["M9", 168.023, 146.510], ["M9", 159.690, 134.510], ["M9", 159.690, 140.510], ["M9", 159.690, 146.510], ["M9", 268.019, 134.510], ["M9", 268.019, 140.510], ["M9", 268.019, 146.510], ["M9", 259.686, 134.510], ["M9", 259.686, 140.510], ["M9", 259.686, 146.510], ["M9", 368.015, 134.510], ["M9", 368.015, 140.510], ["M9", 368.015, 146.510], ["M9", 359.682, 134.510], ["M9", 359.682, 140.510], ["M9", 359.682, 146.510], ["M9", 18.029, 184.510], ["M9", 18.029, 190.510], ["M9", 18.029, 196.510], ["M9", 9.696, 184.510], ["M9", 9.696, 190.510], ["M9", 9.696, 196.510], ["M9", 118.025, 184.510], ["M9", 118.025, 190.510], ["M9", 118.025, 196.510], ["M9", 109.692, 184.510], ["M9", 109.692, 190.510], ["M9", 109.692, 196.510], ["M9", 218.021, 184.510], ["M9", 218.021, 190.510], ["M9", 218.021, 196.510], ["M9", 209.688, 184.510], ["M9", 209.688, 190.510], ["M9", 209.688, 196.510], ["M9", 318.017, 184.510], ["M9", 318.017, 190.510], ["M9", 318.017, 196.510], ["M9", 309.684, 184.510], ["M9", 309.684, 190.510], ["M9", 309.684, 196.510], ["M9", 418.013, 184.510], ["M9", 418.013, 190.510], ["M9", 418.013, 196.510], ["M9", 409.680, 184.510], ["M9", 409.680, 190.510], ["M9", 409.680, 196.510]]
-sources.VDD_SW = [["M9", 22.193, 134.510], ["M9", 22.193, 140.510], ["M9", 22.193, 146.510], ["M9", 13.860, 134.510], ["M9", 13.860, 140.510], ["M9", 13.860, 146.510], ["M9", 122.189, 134.510], ["M9", 122.189, 140.510], ["M9", 122.189, 146.510], ["M9", 113.856, 134.510], ["M9", 113.856, 140.510], ["M9", 113.856, 146.510], ["M9", 222.185, 134.510], ["M9", 222.185, 140.510], ["M9", 222.185, 146.510], ["M9", 213.852, 134.510], ["M9", 213.852, 140.510], ["M9", 213.852, 146.510], ["M9", 322.181, 134.510], ["M9", 322.181, 140.510], ["M9", 322.181, 146.510], ["M9", 313.848, 134.510], ["M9", 313.848, 140.510], ["M9", 313.848, 146.510], ["M9", 422.177, 134.510], ["M9", 422.177, 140.510], ["M9", 422.177, 146.510], ["M9", 413.844, 134.510], ["M9", 413.844, 140.510], ["M9", 413.844, 146.510], ["M9", 72.191, 184.510], ["M9", 72.191, 190.510], ["M9", 72.191, 196.510], ["M9", 63.858, 184.510], ["M9", 63.858, 190.510], ["M9", 63.858, 196.510], ["M9", 172.187, 184.510], ["M9", 172.187, 190.510], ["M9", 172.187, 196.510], ["M9", 163.854, 184.510], ["M9", 163.854, 190.510], ["M9", 163.854, 196.510], ["M9", 272.183, 184.510], ["M9", 272.183, 190.510], ["M9", 272.183, 196.510], ["M9", 263.850, 184.510], ["M9", 263.850, 190.510], ["M9", 263.850, 196.510], ["M9", 372.179, 184.510], ["M9", 372.179, 190.510], ["M9", 372.179, 196.510], ["M9", 363.846, 184.510], ["M9", 363.846, 190.510], ["M9", 363.846, 196.510]]
+sources.VDD = [["M9", 22.193, 50.980], ["M9", 22.193, 56.980], ["M9", 22.193, 62.980], ["M9", 13.860, 50.980], ["M9", 13.860, 56.980], ["M9", 13.860, 62.980], ["M9", 122.189, 50.980], ["M9", 122.189, 56.980], ["M9", 122.189, 62.980], ["M9", 113.856, 50.980], ["M9", 113.856, 56.980], ["M9", 113.856, 62.980], ["M9", 222.185, 50.980], ["M9", 222.185, 56.980], ["M9", 222.185, 62.980], ["M9", 213.852, 50.980], ["M9", 213.852, 56.980], ["M9", 213.852, 62.980], ["M9", 322.181, 50.980], ["M9", 322.181, 56.980], ["M9", 322.181, 62.980], ["M9", 313.848, 50.980], ["M9", 313.848, 56.980], ["M9", 313.848, 62.980], ["M9", 422.177, 50.980], ["M9", 422.177, 56.980], ["M9", 422.177, 62.980], ["M9", 413.844, 50.980], ["M9", 413.844, 56.980], ["M9", 413.844, 62.980], ["M9", 72.191, 100.980], ["M9", 72.191, 106.980], ["M9", 72.191, 112.980], ["M9", 63.858, 100.980], ["M9", 63.858, 106.980], ["M9", 63.858, 112.980], ["M9", 172.187, 100.980], ["M9", 172.187, 106.980], ["M9", 172.187, 112.980], ["M9", 163.854, 100.980], ["M9", 163.854, 106.980], ["M9", 163.854, 112.980], ["M9", 272.183, 100.980], ["M9", 272.183, 106.980], ["M9", 272.183, 112.980], ["M9", 263.850, 100.980], ["M9", 263.850, 106.980], ["M9", 263.850, 112.980], ["M9", 372.179, 100.980], ["M9", 372.179, 106.980], ["M9", 372.179, 112.980], ["M9", 363.846, 100.980], ["M9", 363.846, 106.980], ["M9", 363.846, 112.980]]
+sources.VSS = [["M9", 68.027, 50.980], ["M9", 68.027, 56.980], ["M9", 68.027, 62.980], ["M9", 59.694, 50.980], ["M9", 59.694, 56.980], ["M9", 59.694, 62.980], ["M9", 168.023, 50.980], ["M9", 168.023, 56.980], ["M9", 168.023, 62.980], ["M9", 159.690, 50.980], ["M9", 159.690, 56.980], ["M9", 159.690, 62.980], ["M9", 268.019, 50.980], ["M9", 268.019, 56.980], ["M9", 268.019, 62.980], ["M9", 259.686, 50.980], ["M9", 259.686, 56.980], ["M9", 259.686, 62.980], ["M9", 368.015, 50.980], ["M9", 368.015, 56.980], ["M9", 368.015, 62.980], ["M9", 359.682, 50.980], ["M9", 359.682, 56.980], ["M9", 359.682, 62.980], ["M9", 18.029, 100.980], ["M9", 18.029, 106.980], ["M9", 18.029, 112.980], ["M9", 9.696, 100.980], ["M9", 9.696, 106.980], ["M9", 9.696, 112.980], ["M9", 118.025, 100.980], ["M9", 118.025, 106.980], ["M9", 118.025, 112.980], ["M9", 109.692, 100.980], ["M9", 109.692, 106.980], ["M9", 109.692, 112.980], ["M9", 218.021, 100.980], ["M9", 218.021, 106.980], ["M9", 218.021, 112.980], ["M9", 209.688, 100.980], ["M9", 209.688, 106.980], ["M9", 209.688, 112.980], ["M9", 318.017, 100.980], ["M9", 318.017, 106.980], ["M9", 318.017, 112.980], ["M9", 309.684, 100.980], ["M9", 309.684, 106.980], ["M9", 309.684, 112.980], ["M9", 418.013, 100.980], ["M9", 418.013, 106.980], ["M9", 418.013, 112.980], ["M9", 409.680, 100.980], ["M9", 409.680, 106.980], ["M9", 409.680, 112.980], ["M9", 68.027, 150.980], ["M9", 68.027, 156.980], ["M9", 68.027, 162.980], ["M9", 59.694, 150.980], ["M9", 59.694, 156.980], ["M9", 59.694, 162.980], ["M9", 168.023, 150.980], ["M9", 168.023, 156.980], ["M9", 168.023, 162.980], ["M9", 159.690, 150.980], ["M9", 159.690, 156.980], ["M9", 159.690, 162.980], ["M9", 268.019, 150.980], ["M9", 268.019, 156.980], ["M9", 268.019, 162.980], ["M9", 259.686, 150.980], ["M9", 259.686, 156.980], ["M9", 259.686, 162.980], ["M9", 368.015, 150.980], ["M9", 368.015, 156.980], ["M9", 368.015, 162.980], ["M9", 359.682, 150.980], ["M9", 359.682, 156.980], ["M9", 359.682, 162.980], ["M9", 18.029, 200.980], ["M9", 18.029, 206.980], ["M9", 18.029, 212.980], ["M9", 9.696, 200.980], ["M9", 9.696, 206.980], ["M9", 9.696, 212.980], ["M9", 118.025, 200.980], ["M9", 118.025, 206.980], ["M9", 118.025, 212.980], ["M9", 109.692, 200.980], ["M9", 109.692, 206.980], ["M9", 109.692, 212.980], ["M9", 218.021, 200.980], ["M9", 218.021, 206.980], ["M9", 218.021, 212.980], ["M9", 209.688, 200.980], ["M9", 209.688, 206.980], ["M9", 209.688, 212.980], ["M9", 318.017, 200.980], ["M9", 318.017, 206.980], ["M9", 318.017, 212.980], ["M9", 309.684, 200.980], ["M9", 309.684, 206.980], ["M9", 309.684, 212.980], ["M9", 418.013, 200.980], ["M9", 418.013, 206.980], ["M9", 418.013, 212.980], ["M9", 409.680, 200.980], ["M9", 409.680, 206.980], ["M9", 409.680, 212.980]]
+sources.VDD_SW = [["M9", 22.193, 150.980], ["M9", 22.193, 156.980], ["M9", 22.193, 162.980], ["M9", 13.860, 150.980], ["M9", 13.860, 156.980], ["M9", 13.860, 162.980], ["M9", 122.189, 150.980], ["M9", 122.189, 156.980], ["M9", 122.189, 162.980], ["M9", 113.856, 150.980], ["M9", 113.856, 156.980], ["M9", 113.856, 162.980], ["M9", 222.185, 150.980], ["M9", 222.185, 156.980], ["M9", 222.185, 162.980], ["M9", 213.852, 150.980], ["M9", 213.852, 156.980], ["M9", 213.852, 162.980], ["M9", 322.181, 150.980], ["M9", 322.181, 156.980], ["M9", 322.181, 162.980], ["M9", 313.848, 150.980], ["M9", 313.848, 156.980], ["M9", 313.848, 162.980], ["M9", 422.177, 150.980], ["M9", 422.177, 156.980], ["M9", 422.177, 162.980], ["M9", 413.844, 150.980], ["M9", 413.844, 156.980], ["M9", 413.844, 162.980], ["M9", 72.191, 200.980], ["M9", 72.191, 206.980], ["M9", 72.191, 212.980], ["M9", 63.858, 200.980], ["M9", 63.858, 206.980], ["M9", 63.858, 212.980], ["M9", 172.187, 200.980], ["M9", 172.187, 206.980], ["M9", 172.187, 212.980], ["M9", 163.854, 200.980], ["M9", 163.854, 206.980], ["M9", 163.854, 212.980], ["M9", 272.183, 200.980], ["M9", 272.183, 206.980], ["M9", 272.183, 212.980], ["M9", 263.850, 200.980], ["M9", 263.850, 206.980], ["M9", 263.850, 212.980], ["M9", 372.179, 200.980], ["M9", 372.179, 206.980], ["M9", 372.179, 212.980], ["M9", 363.846, 200.980], ["M9", 363.846, 206.980], ["M9", 363.846, 212.980]]
