@@ -314,6 +314,13 @@ are dropped from that count, so that idle cannot stay low after the host
 has reset the row early. Beats already past the column merges still leave
 through egress and keep idle low until they do.
 
+If ``CONTROL`` releases the north row from reset while the clamps are on, a
+bank that ends its initialization under the clamps loses its credits there,
+is never shown initialized and is never sent a request. Events for banks 4
+to 7 then wait in the staging buffer, and can stall ingress, until the row
+is held in reset with the clamps off and released again, after which each
+is applied once.
+
 ``INJECT`` reads back the value last written. Each write with the single
 or double bit set arms one error, and with both bits set the error is
 double. A second write before the armed error is used leaves one error

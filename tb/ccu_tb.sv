@@ -1200,7 +1200,64 @@ module ccu_tb;
     if (status != 32'h0000_FF01) begin
       fail($sformatf("STATUS %h after draining in eight-bank mode, expected 0000ff01", status));
     end
+    released_under_clamps();
     final_counters("four-bank");
+  endtask
+
+  // power-up in the wrong order: the north row leaves reset with the clamps
+  // still on, so the credits at the end of its initialization are lost
+  task automatic released_under_clamps();
+    logic [31:0] status;
+    int burst[$];
+    int connection;
+    int staged;
+
+    power_down_north(1'b0);
+    control_write(32'h2);
+    wait_cycles(400);
+    control_write(32'h0);
+    control_write(32'h1);
+    reg_read(STATUS, status);
+    if (status[15:8] != 8'h0F) begin
+      fail($sformatf("STATUS %h after a release under the clamps, expected banks 4 to 7 not initialized", status));
+    end
+
+    // events for banks 4 to 7 wait, with none sent to a bank without a credit
+    burst.delete();
+    while (burst.size() < 8) begin
+      connection = fresh_connection(4 + burst.size() % 4);
+      if (!(connection inside {burst})) begin
+        burst.push_back(connection);
+      end
+    end
+    foreach (burst[i]) begin
+      push_event($urandom_range(3), burst[i]);
+      push_event($urandom_range(3), burst[i]);
+    end
+    push_event(0, fresh_connection(1));
+    wait_stimulus();
+    staged = model.north_pending();
+    wait_cycles(1500);
+    if (staged != 16) begin
+      fail($sformatf("%0d of 16 north events were accepted for staging", staged));
+    end
+    if (model.north_pending() != staged) begin
+      fail($sformatf("%0d north updates left staging with the north credits lost in the clamps", staged - model.north_pending()));
+    end
+    reg_read(STATUS, status);
+    if (status[15:12] != 4'h0 || status[0]) begin
+      fail($sformatf("STATUS %h with north events waiting for credits, expected banks 4 to 7 not initialized and the row busy", status));
+    end
+
+    // a second power-up in the right order returns the credits, and every event is applied once
+    power_up_north(1'b1);
+    wait_initialized(8'hFF);
+    drain();
+    $display("north row released under the clamps: %0d north events waited for the second power-up", staged);
+    reg_read(STATUS, status);
+    if (status != 32'h0000_FF01) begin
+      fail($sformatf("STATUS %h after the second power-up and a drain, expected 0000ff01", status));
+    end
   endtask
 
   // ring reset alone in each ring cycle of a write
