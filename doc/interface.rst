@@ -76,7 +76,11 @@ Port                       Dir  Width  Function
 =========================  ===  =====  ====================================================
 
 All ports are in ``clk``. Every output comes from a register, so that the
-top sees a full cycle across the boundary and through the clamps.
+top sees a full cycle across the boundary and through the clamps. The
+response outputs change only when a response is sent. While ``rsp_valid``
+is low, ``rsp_index``, ``rsp_record``, ``rsp_corrected`` and
+``rsp_uncorrectable`` hold the last response, or zero after the bank's
+reset.
 
 Flow control between top and bank is by credits. The update queue holds 8
 requests. After its reset a bank writes all 512 records and then gives 8

@@ -22,6 +22,12 @@ name = "fakeram_256x64"
 [power]
 macro_mw.fakeram_256x64 = 0.58
 
+# the partition's own ports, which the top's bench sees only through the column merges
+[[extra_bench]]
+top = "ccu_bank_tb"
+files = ["tb/ccu_model.sv", "tb/ccu_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
