@@ -6,7 +6,6 @@ module ccu_bank_tb;
 
   localparam int RECORDS = 512;
   localparam int QUEUE_DEPTH = 8;
-  localparam int RESPONSE_CREDITS = 4;
 
   // ports
   logic clk = 1'b0;

@@ -1204,8 +1204,8 @@ module ccu_tb;
     final_counters("four-bank");
   endtask
 
-  // power-up in the wrong order: the north row leaves reset with the clamps
-  // still on, so the credits at the end of its initialization are lost
+  // power-up in the wrong order, with the north row out of reset while the
+  // clamps are on, so the credits at the end of its initialization are lost
   task automatic released_under_clamps();
     logic [31:0] status;
     int burst[$];
