@@ -1239,7 +1239,7 @@ module ccu_tb;
     staged = model.north_pending();
     wait_cycles(1500);
     if (staged != 16) begin
-      fail($sformatf("%0d of 16 north events were accepted for staging", staged));
+      fail($sformatf("%0d of 16 north events outstanding once the ingress took them", staged));
     end
     if (model.north_pending() != staged) begin
       fail($sformatf("%0d north updates left staging with the north credits lost in the clamps", staged - model.north_pending()));
