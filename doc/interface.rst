@@ -320,10 +320,10 @@ through egress and keep idle low until they do.
 
 If ``CONTROL`` releases the north row from reset while the clamps are on, a
 bank that ends its initialization under the clamps loses its credits there,
-is never shown initialized and is never sent a request. Events for banks 4
-to 7 then wait in the staging buffer, and can stall ingress, until the row
-is held in reset with the clamps off and released again, after which each
-is applied once.
+is never shown initialized and is never sent a request. Staged events for
+banks 4 to 7 then wait, and can stall ingress, until the row is held in
+reset with the clamps off and released again, after which each is applied
+once.
 
 ``INJECT`` reads back the value last written. Each write with the single
 or double bit set arms one error, and with both bits set the error is

@@ -778,7 +778,10 @@ Dunmore-CCU interface. The testbench runs are workload, latency, coalesce,
 spacing, fourbank, ring_reset, core_reset, both_reset, errors, backpressure
 and random (two seeds), and a separate testbench runs two ring nodes in a
 chain. The workload run measures the ingress rate, and the latency run
-measures the eviction latency of every bank.
+measures the eviction latency of every bank. A partition testbench drives
+the ports of one ``ccu_bank`` and checks its responses, including the
+response port in idle cycles, which the top sees only through the column
+merges. Sign-off counts it for the partition's mutants and coverage.
 
 Model checking
 ~~~~~~~~~~~~~~
