@@ -76,7 +76,11 @@ Port                       Dir  Width  Function
 =========================  ===  =====  ====================================================
 
 All ports are in ``clk``. Every output comes from a register, so that the
-top sees a full cycle across the boundary and through the clamps.
+top sees a full cycle across the boundary and through the clamps. The
+response outputs change only when a response is sent. While ``rsp_valid``
+is low, ``rsp_index``, ``rsp_record``, ``rsp_corrected`` and
+``rsp_uncorrectable`` hold the last response, or zero after the bank's
+reset.
 
 Flow control between top and bank is by credits. The update queue holds 8
 requests. After its reset a bank writes all 512 records and then gives 8
@@ -313,6 +317,13 @@ updates and clears inside banks 4 to 7 and in their column merge buffers
 are dropped from that count, so that idle cannot stay low after the host
 has reset the row early. Beats already past the column merges still leave
 through egress and keep idle low until they do.
+
+If ``CONTROL`` releases the north row from reset while the clamps are on, a
+bank that ends its initialization under the clamps loses its credits there,
+is never shown initialized and is never sent a request. Staged events for
+banks 4 to 7 then wait, and can stall ingress, until the row is held in
+reset with the clamps off and released again, after which each is applied
+once.
 
 ``INJECT`` reads back the value last written. Each write with the single
 or double bit set arms one error, and with both bits set the error is
