@@ -217,7 +217,8 @@ Later changes
 The first two rows come from the Murphi models, whose counterexamples
 changed the specification. The third is the size correction after the
 first synthesis and placement, which changed the architecture's planned
-figures and was reviewed in the same way.
+figures and was reviewed in the same way. The fourth follows the setup miss
+of top run 9 and changes the staging front's RTL after its freeze.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,24 @@ figures and was reviewed in the same way.
        estimate).
      - bank run 5, top run 3, floorplan check script
      - top not yet built at 20 entries
+   * - R22
+     - Top run 9 misses setup at SS by 51.3 ps in both functional modes from
+       ``u_front.s2_hit[9]`` to ``u_front.u_entries.g_entry[14].record[67]``.
+       The hit select register drives the control logic and the 120-bit read
+       mux of the staging entries through three buffers with 31, 19 and 32
+       loads, and the last ``BUFx10`` leaves 163 ps on the next ``OA22x2``. At
+       eight-bank SS, 518 of the 552 missing endpoints start at ``s2_hit``.
+     - high
+     - ``s2_hit`` keeps the write select, the merge or allocate decision and
+       the head merge. Five copies, loaded from the same hit in the same cycle
+       with the same reset, drive the read mux by field group (bytes, packets,
+       timestamp, flags, sequence). Their register block carries ``keep``, so
+       synthesis keeps all six registers (120 at 20 entries), and an assertion
+       holds the copies equal to ``s2_hit``.
+     - all testbench runs and mutants on the changed RTL, front equivalence
+       proof against the frozen RTL at 12 and 20 entries with its bad case,
+       signoff ``slack`` of the next top run
+     - fixed in RTL, equivalence and bench pass. Timing is to be confirmed by
+       the next top run. The 34 endpoints at eight-bank SS from
+       ``u_bank_4/req_credit`` through the stall into the skid buffer (worst
+       -31.7 ps) are not on this path and stay open.
