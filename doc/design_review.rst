@@ -278,10 +278,13 @@ of top run 9 and changes the staging front's RTL after its freeze.
        timestamp, flags, sequence). Their register block carries ``keep``, so
        synthesis keeps all six registers (120 at 20 entries), and an assertion
        holds the copies equal to ``s2_hit``.
-     - all testbench runs and mutants on the changed RTL, front equivalence
-       proof against the frozen RTL at 12 and 20 entries with its bad case,
-       signoff ``slack`` of the next top run
+     - all testbench runs and mutants on the changed RTL (coalesce, spacing
+       and backpressure fail on their outputs when one copy loses a bit, with
+       the assertion removed), front equivalence proof against the frozen RTL
+       at 12 and 20 entries with its bad case, signoff ``slack`` of the next
+       top run
      - fixed in RTL, equivalence and bench pass. Timing is to be confirmed by
        the next top run. The 34 endpoints at eight-bank SS from
        ``u_bank_4/req_credit`` through the stall into the skid buffer (worst
-       -31.7 ps) are not on this path and stay open.
+       -31.7 ps) are not on this path, and this change does not address
+       them.
