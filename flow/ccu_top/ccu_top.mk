@@ -24,7 +24,7 @@ TOP_ENV := TOP_PLATFORM_DIR=$(TOP_PLATFORM) TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
   TOP_REPORTS=$(TOP)/reports \
   TOP_BANK_POWER=$(TOP_VIEWS)/ccu_bank_power_SS.rpt
 
-.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top eco-top gds-top ir-top ir-final-top ir-final-top-bad \
+.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top eco-top gds-top route-map-top pins-top-bad ir-top ir-final-top ir-final-top-bad \
   picture-top early-top clean-top
 
 # partition views, one session a corner, from the bank's SDC less its driving cell
@@ -157,3 +157,21 @@ ir-final-top-bad:
 	  TOP_REPORTS=build/checks/ir_final_bad BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json \
 	  $(OPENROAD) -log build/checks/ir_final_bad.log scripts/ir_estimate.tcl > build/checks/ir_final_bad.out 2>&1
 	grep -q "static drop over the top's share of 2.1% on .*VDD" build/checks/ir_final_bad.out
+
+# map of the detailed router's violations by place, layer and cell master (ROUTE_REPORT, default the
+# route stage's last report)
+ROUTE_REPORT ?= $(TOP)/reports/7_route_drc.rpt
+route-map-top:
+	env BOXES_DATABASE=$(TOP)/7_route.odb BOXES_FILE=$(TOP)/reports/instance_boxes.csv \
+	  $(OPENROAD) -log $(TOP)/logs/instance_boxes.log scripts/instance_boxes.tcl > /dev/null
+	/usr/bin/python3 scripts/route_violation_map.py $(ROUTE_REPORT) $(TOP)/reports/instance_boxes.csv \
+	  $(TOP)/reports/route_violations.png $(TOP)/reports/route_violations.txt "$(notdir $(ROUTE_REPORT))"
+	cat $(TOP)/reports/route_violations.txt
+
+# bad input: pins placed without the strap bands must fail the pin stage's own check
+pins-top-bad: place-top
+	@mkdir -p build/checks/pins_on_straps
+	sed -f tests/cases/ccu_top_pins_on_straps.sed flow/ccu_top/pins.tcl > build/checks/pins_on_straps/pins.tcl
+	! env PINS_SCRIPT=build/checks/pins_on_straps/pins.tcl PINS_DATABASE=$(TOP)/5_place.odb \
+	  $(OPENROAD) scripts/pins_check.tcl > build/checks/pins_on_straps/run.log 2>&1
+	grep -q "port pins within a supply shape's spacing" build/checks/pins_on_straps/run.log
