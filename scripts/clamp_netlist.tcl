@@ -5,39 +5,30 @@ set out $::env(CLAMP_OUT)
 # top netlist
 write_verilog $out/top.raw.v
 
-# unpowered partition model, from the partition's own pins in the top
+# outputs of the partition, which the simulation forces unknown while VDD_SW is off
 set master [[ord::get_db] findMaster ccu_bank]
 if {$master eq "NULL"} {
   error "no master ccu_bank in $::env(CLAMP_DATABASE)"
 }
 set widths {}
 foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} continue
+  if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "OUTPUT"} continue
   set name [$mterm getName]
-  set index -1
+  set index 0
   regexp {^(.*)\[(\d+)\]$} $name -> name index
-  set direction [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-  if {![dict exists $widths $name] || [lindex [dict get $widths $name] 1] < $index} {
-    dict set widths $name [list $direction $index]
+  if {![dict exists $widths $name] || [dict get $widths $name] <= $index} {
+    dict set widths $name [expr {$index + 1}]
   }
 }
-set ports {}
-set drivers {}
-dict for {name entry} $widths {
-  lassign $entry direction index
-  set range [expr {$index >= 0 ? "\[$index:0\] " : ""}]
-  lappend ports "  $direction $range$name"
-  if {$direction eq "output"} {
-    lappend drivers "  assign $name = 'x;"
-  }
-}
-if {[llength $drivers] == 0} {
+if {[dict size $widths] == 0} {
   error "ccu_bank has no outputs"
 }
-set model [open $out/ccu_bank_unpowered.v w]
-puts $model "module ccu_bank_unpowered (\n[join $ports ",\n"]\n);\n\n[join $drivers \n]\n\nendmodule"
-close $model
-puts "ccu_bank_unpowered: [dict size $widths] ports, [llength $drivers] outputs driven unknown"
+set list [open $out/north_outputs.txt w]
+dict for {name width} $widths {
+  puts $list "$name $width"
+}
+close $list
+puts "ccu_bank outputs: [dict size $widths] ports, [tcl::mathop::+ {*}[dict values $widths]] bits"
 
 # sequential cells, counted apart from the simulation's own list
 set sequential 0
