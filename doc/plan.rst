@@ -582,9 +582,9 @@ Isolation is done by the RTL clamps on the outputs of ``SWITCHED``, with a
 clamp value of 0 and an enable of clamp control AND NOT ``scan_mode``. The
 UPF therefore gives the outputs of ``SWITCHED`` no isolation strategy of its
 own, so that no tool inserts further isolation cells. The clamps are checked
-by the four-bank simulation of the netlist with the outputs of banks 4 to 7
-forced unknown, in which no unknown may reach an always-on flip-flop or
-port.
+by a simulation of the netlist through a power cycle of the north row, in
+which the outputs of banks 4 to 7 are forced unknown while ``VDD_SW`` is
+off and no unknown may reach an always-on flip-flop or port.
 
 Floorplan
 ---------
