@@ -583,10 +583,10 @@ clamp value of 0 and an enable of clamp control AND NOT ``scan_mode``. The
 UPF states this as the isolation strategy of the outputs of ``SWITCHED``
 (signal ``north_pass``, active low, clamp value 0, in the parent), and the
 clamps' kit AND gates implement it, so no isolation cell is inserted. The
-build reads the UPF with OpenROAD on the synthesized top. The clamps are checked
-by the four-bank simulation of the netlist with the outputs of banks 4 to 7
-forced unknown, in which no unknown may reach an always-on flip-flop or
-port.
+build reads the UPF with OpenROAD on the synthesized top. The clamps are
+checked by a simulation of the netlist through a power cycle of the north
+row, in which the outputs of banks 4 to 7 are forced unknown while
+``VDD_SW`` is off and no unknown may reach an always-on flip-flop or port.
 
 Floorplan
 ---------
