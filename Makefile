@@ -117,6 +117,7 @@ clean-bank:
 	rm -rf $(BANK)
 
 -include flow/ccu_top/ccu_top.mk
+-include flow/ccu_top/handoff.mk
 
 # own sign-off checks
 include $(wildcard scripts/*.mk)
