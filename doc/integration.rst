@@ -8,6 +8,86 @@ slices are daisy-chained on the register ring. Each slice needs ``clk``,
 and 21 scan chain pairs. Ports, registers and their rules are given in
 Dunmore-CCU interface, and the internal structure in Dunmore-CCU plan.
 
+Views
+-----
+
+``make views`` writes the integration views of ``ccu_top`` into
+``build/ccu_top/handoff`` from the final routed databases of both levels.
+It reads ``TOP``/8_final.odb and ``BANK``/8_final.odb with their SPEF and
+GDS, and the partition's abstracts in ``TOP``/views. Other runs are named
+by ``HANDOFF_TOP_DATABASE``, ``HANDOFF_BANK_DATABASE``, ``HANDOFF_TOP_SPEF``,
+``HANDOFF_BANK_SPEF``, ``HANDOFF_TOP_GDS`` and ``HANDOFF_BANK_VIEWS``. No
+flow stage is run again. ``make views-readback`` then reads every view
+back with a tool of its own kind, as described under View readback.
+
+============================  ==============================================  ================================================
+File                          Built by                                        Use
+============================  ==============================================  ================================================
+``ccu_top.gds``               the flow's final stream, partitions merged      layout for the chip's stream, see note below
+``ccu_top.lef``               OpenROAD ``write_abstract_lef``, every          placement and routing of the slice, with every
+                              occupied layer blocked                          layer inside the outline blocked
+``ccu_top_SS.lib``,           OpenROAD ``write_timing_model``, one session    timing of the slice in ``eight_bank`` mode,
+``ccu_top_TT.lib``,           a corner, top SPEF, partitions by their         see Timing models
+``ccu_top_FF.lib``            Liberty views
+``ccu_top.v``                 ``write_verilog`` of the top's database,        gate-level simulation, equivalence, and timing
+                              fill removed                                    of modes the models leave out
+``ccu_bank.v``                ``write_verilog`` of the partition's database   as above, for the eight partition instances
+``ccu_top.spef``              the flow's extraction of the top                with ``ccu_top.v``
+``ccu_bank.spef``             the flow's extraction of the partition          with ``ccu_bank.v``, once for each instance
+``ccu_bank.lef``,             the partition's abstract and timing views       reading the top's netlist with the partitions as
+``ccu_bank_SS.lib``,          that the top was built on                       abstracts
+``ccu_bank_TT.lib``,
+``ccu_bank_FF.lib``
+``ccu_top.eight_bank.sdc``,   copies of the project's constraints             the modes' clocks, budgets and exceptions
+``ccu_top.four_bank.sdc``,
+``ccu_top.scan_shift.sdc``
+``ccu_top.upf``               copy of the project's power intent              the switched rail and its isolation
+``ccu_top.bumps.csv``         copy of the committed bump map                  bump positions and nets, in um from the origin
+============================  ==============================================  ================================================
+
+Both levels are extracted once, with the kit's single set of extraction
+rules, and the same SPEF serves the SS, TT and FF corners, as in the
+project's own sign-off. The fakeram has no layout, so each
+``fakeram_256x64`` instance is an empty cell in the GDS and the chip's
+stream must take its layout from the memory's supplier. The SDC files
+source the sign-off tool's ``sdc.tcl`` for the port budgets' reference
+register (see Port budgets). The four-bank SDC reads the eight-bank one
+from its own folder, so the three files must stay together.
+
+The figures in this document come from the set built from top run 9 and
+bank run 9, the partition run whose views top run 9 was built on. Top run 9 is not signed
+off (Dunmore-CCU README), so the views carry its setup and hold misses.
+
+Outline and pins
+----------------
+
+The slice is 431.892 um wide and 214.110 um tall, origin at its lower left
+corner. Every signal pin sits on the west or east edge, on M4 or M6,
+between y = 88.9 um and y = 125.2 um, within the spine.
+
+=================================================  =====  ======  ===============
+Ports                                              Edge   Layers  y (um)
+=================================================  =====  ======  ===============
+``clk``                                            west   M4      125.1
+``ring_clk``                                       west   M4      104.4
+``rst_n``, ``ring_rst_n``                          west   M4      96.3 to 97.5
+``s_axis_tdata``, ``s_axis_tvalid``,               west   M4, M6  90.2 to 125.0
+``s_axis_tready``
+``ring_in_valid``, ``ring_in_data``                west   M4      98.3 to 104.2
+``scan_enable``, ``scan_mode``                     west   M4      120.9 to 121.1
+``egress_data``, ``egress_valid``,                 east   M4, M6  90.0 to 120.2
+``egress_ready``
+``ring_out_valid``, ``ring_out_data``              east   M4      90.4 to 104.0
+``scan_in``, ``scan_out`` of chains 0 to 3, 8 to   west   M4, M6  88.9 to 125.2
+11, 16, 17 and 20
+``scan_in``, ``scan_out`` of chains 4 to 7, 12 to  east   M4, M6  88.9 to 125.2
+15, 18 and 19
+=================================================  =====  ======  ===============
+
+The partition's abstract is 101.466 um by 84.780 um, with its 277 signal
+pins on M5 along the edge that faces the spine, and ``VDD`` and ``VSS`` on
+M6 straps.
+
 Supplies and bumps
 ------------------
 
@@ -30,6 +110,14 @@ and 4 rows, with 9 ``VDD``, 9 ``VDD_SW`` and 18 ``VSS`` bumps. Their
 positions are given in Dunmore-CCU plan, Power grid and bumps. ``VSS`` is
 shared by both rails.
 
+The slice takes its supplies from the bumps, whose positions and nets are
+listed in ``ccu_top.bumps.csv``. The supply pins of ``ccu_top.lef`` are
+only the ends of the grid at the outline (``VDD`` on M1, M2, M6 and M8,
+``VSS`` on M1, M2 and M6 to M9, ``VDD_SW`` on M7 to M9 along the north
+edge). They serve the chip's connectivity checks and are not meant as feed
+points. M8 and M9 inside the outline carry the slice's own mesh, so the
+chip routes nothing over it.
+
 Clocks and resets
 -----------------
 
@@ -51,6 +139,83 @@ after the core reset reaches the top's flip-flops. In a simulation that
 starts from an arbitrary state, the partitions run for that edge before
 they are reset, so the assertions of the RTL must be held off until
 ``rst_n`` first rises, as the project's testbench does.
+
+Timing models
+-------------
+
+``ccu_top_SS.lib``, ``ccu_top_TT.lib`` and ``ccu_top_FF.lib`` model the
+``eight_bank`` mode, with ``scan_mode`` and ``scan_enable`` low. Each was
+written in an OpenROAD session of its own, so that no corner borrows
+another's delays, from ``ccu_top.eight_bank.sdc`` less its driving cell.
+The eight partitions are timed inside the model by their own Liberty views
+of the same corner.
+
+A model holds, for each input, setup and hold arcs to the clock that
+samples it, and for each output a clock-to-output arc, with the clock
+insertion delay counted in. The arcs carry no derate and no clock
+uncertainty, so the chip's constraints must add the 5% early and late
+derates and the uncertainty (35 ps setup, 10 ps hold). The insertion delay is
+given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock
+pins.
+
+======  ========================  =============================
+Corner  ``clk`` insertion (ps)    ``ring_clk`` insertion (ps)
+======  ========================  =============================
+SS      317 to 646                210 to 232
+TT      241 to 476                163 to 178
+FF      198 to 383                136 to 148
+======  ========================  =============================
+
+The port budgets of the specification count from the mean clock arrival
+at the slice's port registers, which is 556.6 ps for ``clk`` and 225.8 ps
+for ``ring_clk`` at SS, and 343.4 ps and 144.9 ps at FF (``make
+flat-timing`` on top run 9). The chip's clock tree must therefore reach
+the slice's clock pins that much earlier than the parser's and the
+scheduler's registers for the budgets to hold as specified.
+
+Two limits of the models must be kept in mind. A clock-to-output arc holds
+the longest path only, so the hold slack that a model gives at an output
+is optimistic, by up to 25 ps at SS and 14 ps at FF on the ingress and
+egress outputs and by up to 294 ps on the ``scan_out`` bits of banks 4 to
+7. Hold at the outputs must be taken from ``ccu_top.v`` and the SPEF. The
+resets are modelled as setup arcs that count the clock's insertion delay
+in, whereas the project's SDC bounds them by one core period with clock
+latency ignored. The chip times them against the models' arcs with its
+own clocks, and a bound of its own that ignores clock latency would read
+them short by the insertion delay.
+
+``four_bank`` differs from ``eight_bank`` only by the clamps' case
+analysis, which removes the paths out of banks 4 to 7, and it has the same
+port budgets. The eight-bank models therefore bound its port timing. The
+``scan_shift`` mode (both clocks at 100 MHz, ``scan_mode`` and
+``scan_enable`` high, 5 ns on every port) is not in the models. It is timed
+from ``ccu_top.v``, ``ccu_bank.v`` and both SPEF files with
+``ccu_top.scan_shift.sdc``, flat, as the project's ``make flat-timing``
+does, and ``four_bank`` can be timed exactly the same way with its own SDC.
+
+Port budgets
+------------
+
+The budgets are external delays on the slice's ports, counted from the
+mean clock arrival at its port registers. The SDC files set it by a
+reference pin that ``sdc.tcl`` picks on the built tree. Minimum external
+delays are 0 in every mode.
+
+=========================================  ============  ==============================  ==============
+Ports                                      Clock         ``eight_bank``, ``four_bank``   ``scan_shift``
+=========================================  ============  ==============================  ==============
+``s_axis_tvalid``, ``s_axis_tdata``,       ``clk``       470 ps                          5 ns
+``s_axis_tready``
+``egress_valid``, ``egress_data``,         ``clk``       530 ps                          5 ns
+``egress_ready``
+``ring_in_*``, ``ring_out_*``              ``ring_clk``  5 ns                            5 ns
+``scan_in``, ``scan_out``, chains 0 to 19  ``clk``       470 ps                          5 ns
+``scan_in[20]``, ``scan_out[20]``          ``ring_clk``  470 ps                          5 ns
+``rst_n``, ``ring_rst_n``                  none          1.176 ns bound                  1.176 ns bound
+=========================================  ============  ==============================  ==============
+
+The resets carry no external delay. Their paths are bounded by one core
+period from the port, with clock latency ignored, and have no hold check.
 
 Ring addressing
 ---------------
@@ -141,3 +306,79 @@ synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the flip-flops
 directly, and it forces the clamps to pass. ``scan_enable`` is high while
 shifting and low for capture, and it also drives the test enable of every
 clock gate. Both must be low in functional operation.
+
+View readback
+-------------
+
+``make views-readback`` reads every view back with a tool and compares it
+with the routed databases that it came from. It fails where a view is
+missing, a tool stops, or a figure differs by more than its tolerance.
+``make views-readback-bad`` moves one pin of ``ccu_top.lef`` to M2
+(``tests/cases/ccu_top_moved_pin.sed``) and puts the FF model in place of
+the SS one, and the readback then fails on the pin's shapes and on the
+setup and hold of the ports.
+
+The netlists are linked in OpenROAD on the kit's LEF, ``ccu_top.v`` with
+the partitions as ``ccu_bank.lef``, and their instances by cell and their
+ports are compared with the databases, fill left out. The abstracts are
+read in OpenROAD, and their size and the layer and rectangle of every pin
+are compared with the database's die and pins. A wrapper that instantiates
+``ccu_top`` by its ports is linked on ``ccu_top.lef``. KLayout reads the
+GDS for its top cell, outline, partitions and SRAM cells.
+
+The timing views are read in OpenSTA in three ways at each corner: the
+flat top from both netlists and both SPEF files (the partition's once for
+each instance), the top's netlist and SPEF with the partitions by their
+Liberty views, and the wrapper on the model. The worst setup and hold
+slack through every port is compared. Because a model holds no derate and
+no reference register, all three are timed with ``ccu_top.eight_bank.sdc``
+less its driving cell, its derates and its latency-free bounds, with the
+port delays counted from the clock edge at the port and with the resets as
+inputs of their clocks. The slacks are therefore comparison figures, not
+sign-off figures.
+
+The figures below are from ``make views`` and ``make views-readback`` on
+top run 9 with bank run 9. On two threads the first took 3.5 minutes and
+the second 6.5 minutes.
+
+==========================================  ===============================  ==================  ==================  ==================
+Check                                       Tolerance                        SS                  TT                  FF
+==========================================  ===============================  ==================  ==================  ==================
+``ccu_top.v`` instances, ports              equal                            50,055, 334 equal   same view           same view
+``ccu_bank.v`` instances, ports             equal                            13,186, 277 equal   same view           same view
+``ccu_top.lef`` size, pins                  equal                            431.892 x 214.110,  same view           same view
+                                                                             337 pins equal
+``ccu_bank.lef`` size, pins                 equal                            101.466 x 84.780,   same view           same view
+                                                                             279 pins equal
+GDS top cell, partitions, SRAM cells        equal                            ``ccu_top``, 8, 4   same view           same view
+                                                                             in each
+GDS outline against the die                 10 nm an edge                    9 nm below          same view           same view
+Loaded drivers without parasitics           none                             0                   0                   0
+Model against partition views, setup        1 ps                             0.3 ps              0.3 ps              0.3 ps
+Model against partition views, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
+Model against flat, top ports, setup        1 ps                             0.3 ps              0.3 ps              0.3 ps
+Model against flat, top ports, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
+Model against flat, partition scan inputs   50 ps                            39.7 ps, 37.2 ps    35.2 ps, 33.6 ps    27.3 ps, 24.2 ps
+Model against flat, partition scan outputs  50 ps                            10.8 ps             9.2 ps              8.9 ps
+Model against flat, output hold             not judged                       25.1 ps, 294 ps     18.0 ps, 216 ps     14.3 ps, 171 ps
+Worst port setup slack, flat and model      shown                            -342.5, -342.4 ps   -89.7, -89.5 ps     54.7, 54.8 ps
+Worst input hold slack, flat and model      shown                            -488.7, -488.7 ps   -367.9, -367.9 ps   -300.1, -300.1 ps
+==========================================  ===============================  ==================  ==================  ==================
+
+The partition scan ports are the ``scan_in`` and ``scan_out`` bits of
+chains 0 to 15, which are wired to partition pins without a register of
+the top between. There the partition's Liberty view differs from the flat
+partition, because its check arcs are single values taken at an ideal
+input slew. For the scan inputs the figures are setup, then hold. For
+output hold the first figure is the worst of the ingress and egress
+outputs and the second that of the ``scan_out`` bits of banks 4 to 7.
+Negative slacks here come from the comparison constraints, which give the
+ports no share of the clock insertion delay, so they are not the slice's
+timing.
+
+Not checked: the GDS's shapes against the DEF (sign-off's ``drc`` and
+``lvs`` read the same stream, ``build/ccu_top/ccu_top.gds``), the models at input slews and output loads
+other than the comparison's (no driving cell, 4 fF), the ``four_bank`` and
+``scan_shift`` SDC files, which the readback does not read, and the UPF
+and bump map, which are copies. The netlists are written without supply
+pins.

@@ -167,7 +167,9 @@ ends with a line of passed and failed checks.
 sign-off check; it takes several hours and fails until every level gives
 SIGNOFF PASS and every own check passes. Other targets: `make bench`,
 `make gds-bank`, `make gds-top`, `make views-top` (the partition's hand-off
-views), `make scan-flush-full`, `make reset-xsim-top`, `make clamp-xsim`,
+views), `make views` (the integration views of `ccu_top`, from the routed
+databases), `make views-readback` (each view read back and compared with
+the databases), `make scan-flush-full`, `make reset-xsim-top`, `make clamp-xsim`,
 `make flat-timing`, `make level-metrics`, `make clock-slew`,
 `make ir-final-top`, `make model`, and for each own check a `-bad` target that
 runs it on its bad input. Build output goes to `build/`, and every stage is
