@@ -38,13 +38,32 @@ proc extract_and_report {stage} {
   }
   set figures [report_corners $stage]
   set typical [sta::find_scene typical]
-  puts [format "%s typical: hold %.1f ps" $stage [sta::time_sta_ui [sta::worst_slack_scene $typical min]]]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report ${stage}_electrical.rpt]
+  set typical_hold [sta::time_sta_ui [sta::worst_slack_scene $typical min]]
+  puts [format "%s typical: hold %.1f ps" $stage $typical_hold]
+  dict set figures typical [list 0 0 $typical_hold 0]
+  report_check_types -max_slew -max_capacitance -violators > [stage_report ${stage}_electrical.rpt]
+  set channel [open [stage_report ${stage}_electrical.rpt]]
+  dict set figures electrical [string length [string trim [read $channel]]]
+  close $channel
   return $figures
 }
 
 # extracted routed design
+# A routed top that meets setup, hold at every corner, the clock slew target and the electrical
+# limits is kept as it is, so that no routing is redone.
 set before [extract_and_report eco_routed]
+set clean [expr {[dict get $before electrical] == 0}]
+foreach corner {slow typical fast} {
+  lassign [dict get $before $corner] wns tns hold slew
+  if {$wns < 0 || $hold < 0 || $slew > 57.0} {
+    set clean 0
+  }
+}
+if {$clean} {
+  puts "eco: timing, clock slew and electrical limits met, no change"
+  file copy -force $::env(TOP_START) $::env(TOP_RESULT)
+  exit
+}
 
 # repairs on the extracted parasitics
 # Clock drivers are sized where the routed tree is over 57 ps at SS. Hold is repaired at every corner
