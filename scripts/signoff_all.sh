@@ -52,6 +52,7 @@ step own-checks scripts/run_checks.sh \
   "level-metrics=make --no-print-directory level-metrics" \
   "clock-slew=make --no-print-directory clock-slew" \
   "ir-four-bank=make --no-print-directory ir-final-top" \
+  "ir-rails=make --no-print-directory ir-maps" \
   "upf-read=make --no-print-directory upf-read" \
   > build/checks/own_group.txt 2>&1
 own_status=$?
