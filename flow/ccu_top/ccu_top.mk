@@ -6,8 +6,10 @@ TOP_LIB_DIR := $(TOP_PLATFORM)/lib/NLDM
 TOP_SDC := constraints/ccu_top.eight_bank.sdc
 TOP_RTL := $(filter-out rtl/ccu_bank.sv rtl/ccu_bank_%.sv rtl/ccu_sram.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP)/1_synth.v
+# AO221x1 carried 47 of the router's violations a 100 cells in top run 10, against 6 for the scan flop
+TOP_DONT_USE := $(ORFS_DONT_USE) AO221x1_ASAP7*
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/ccu_top/config.mk \
-  WORK_HOME=$(TOP)/orfs NUM_CORES=$(NUM_CORES) BANK_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+  WORK_HOME=$(TOP)/orfs NUM_CORES=$(NUM_CORES) BANK_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # the routed partition and its extracted parasitics
 BANK_DATABASE ?= $(BANK)/8_final.odb
@@ -43,7 +45,7 @@ do-views-top:
 
 # synthesis
 synth-top: views-top
-	$(STAGE) $(TOP_NETLIST) $(TOP_RTL) $(TOP_SDC) flow/common/orfs.mk flow/ccu_top/config.mk \
+	STAGE_SETTINGS="dont use $(TOP_DONT_USE)" $(STAGE) $(TOP_NETLIST) $(TOP_RTL) $(TOP_SDC) flow/common/orfs.mk flow/ccu_top/config.mk \
 	  $(TOP_VIEWS)/ccu_bank.lef $(TOP_VIEWS)/ccu_bank_SS.lib -- $(MAKE) --no-print-directory do-synth-top
 
 do-synth-top:

@@ -9,14 +9,15 @@ proc load_top_corners {odb sdc} {
     read_liberty -corner fast $lib
   }
   read_db $odb
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* AO221x1_ASAP7*}
   read_constraints $sdc
   source $::env(TOP_PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_wire_rc -clock -layer M5
 
-  # a free site each side of every cell for pin access on M1 and M2
+  # a free site each side of every cell, and two for scan flip-flops, for pin access on M1 and M2
   set_placement_padding -global -left 1 -right 1
+  set_placement_padding -masters {SDFH*} -left 2 -right 2
 }
 
 proc stage_report {name} {

@@ -12,12 +12,13 @@ foreach {corner libs} [list slow $::env(TOP_SLOW_LIBS) typical $::env(TOP_TYPICA
   }
 }
 read_db $::env(TOP_START)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* AO221x1_ASAP7*}
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 source $::env(TOP_PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters {SDFH*} -left 2 -right 2
 set block [ord::get_db_block]
 
 # Nets that share a name with an instance, such as the clock balance buffers', are renamed, since the

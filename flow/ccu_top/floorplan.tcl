@@ -62,9 +62,13 @@ foreach inst [$block getInsts] {
 # The spine is sized for 32% of the cell area after the scan swap, which routed cells and repair bring to
 # about the partition's 37%. At 45% (top run 9) the routed spine held 53%, and the detailed router left
 # 22,950 violations after its first pass, mostly pin access on M2 and M3.
+# The rows keep 1.62 um (six rows) clear of the partitions, and the grid's M5 straps end at the first
+# row, so that wires reach the partitions' M5 pins without meeting a strap end. With rows and straps
+# up to 0.54 um from the edge, 417 of top run 10's 1,830 violations after its third pass lay at the
+# two pin edges, 260 of them against a supply shape.
 set channel 6.0
 set margin 4.0
-set spine_halo 0.54
+set spine_halo 1.62
 set spine_utilization 0.32
 set die_width [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]

@@ -98,15 +98,20 @@ define_pdn_grid -name north_banks -macro -instances $north_banks -voltage_domain
 add_pdn_connect -grid north_banks -layers {M6 M7} -cut_pitch 0.078
 
 # the rows beside the spine are held off while the grid is built, so that M5 and M6 straps stay in the spine
-set spine_bottom [ord::dbu_to_microns [$die yMax]]
-foreach name $south_banks {
-  set spine_bottom [expr {min($spine_bottom, [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMax]])}]
+# The straps end 0.1 um beyond the outer rows' rails, which they still feed, and leave the band between
+# those rails and the partitions' pin edges to the signal wires.
+set row_low [ord::dbu_to_microns [$die yMax]]
+set row_high 0.0
+foreach row [$block getRows] {
+  set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+  set row_low [expr {min($row_low, $y)}]
+  set row_high [expr {max($row_high, $y + [ord::dbu_to_microns [[$row getSite] getHeight]])}]
 }
 set held {}
 foreach layer {M5 M6} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  lappend held [odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$die xMax] [ord::microns_to_dbu $spine_bottom]]
-  lappend held [odb::dbObstruction_create $block $tech_layer [$die xMin] [ord::microns_to_dbu $north_bottom] [$die xMax] [$die yMax]]
+  lappend held [odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$die xMax] [ord::microns_to_dbu [expr {$row_low - 0.1}]]]
+  lappend held [odb::dbObstruction_create $block $tech_layer [$die xMin] [ord::microns_to_dbu [expr {$row_high + 0.1}]] [$die xMax] [$die yMax]]
 }
 
 pdngen -skip_trim

@@ -7,7 +7,7 @@ foreach lib $::env(TOP_SLOW_LIBS) {
 }
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_PLATFORM_DIR)/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* AO221x1_ASAP7*}
 set block [ord::get_db_block]
 
 # spine edges from its rows
@@ -34,6 +34,7 @@ repair_design
 read_sdc $::env(TOP_SDC)
 repair_design
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters {SDFH*} -left 2 -right 2
 detailed_placement
 check_placement -verbose
 
