@@ -39,9 +39,26 @@ top 9    clock tree trials a to e, global route (record)   -0.030  -0.511  -0.00
 bank 10  GDS, sign-off stopped (FAIL on ir)                --      --      --      0         0    1,756, die 101.5 x 84.8        `bank_07_sram_clock.rst`_
 bank 11  GDS, whole sign-off run, SIGNOFF PASS             0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `bank_07_sram_clock.rst`_
 top 9    GDS, whole sign-off run (FAIL)                    -0.051  -9.734  -0.011  0         --   7,869, die 431.9 x 214.1       `ccu_top_signoff.rst`_
+bank 12  GDS (ECO stage, no change), SIGNOFF PASS          0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_route_convergence.rst`_
+top 10a  scan stage; placer diverged (GPL-0305)            --      --      --      --        --   die 431.9 x 228.4              `ccu_top_route_convergence.rst`_
+top 10   detailed route, stopped after its third pass      0.001   0.000   -0.014  0         --   8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 11 and top run 9 are the current state. Bank runs 9 and 11 are
+Bank run 12 and top run 10 are the current state. Bank run 12 is bank
+run 11 passed through the new ECO stage, which found hold met at every
+corner and changed nothing, and it passed a whole sign-off run again. Top
+run 10 is built on bank run 12's views and the changed RTL. Its row gives
+the figures after repair on the global routes (setup at SS, hold at FF)
+and the cell area after the clock tree, and its detailed route had 1,830
+violations left after its third pass (pass table and maps in its record).
+Top run 10a was the same build stopped in the scan stage, where the placer
+diverged on its own bin grid. Before them, bank run 11 and top run 9 were
+the current state. The partition views against flat timing are
+compared in `ccu_top_views_flat.rst`_, the clamp simulation through a power
+cycle of the north row is `ccu_top_clamp_modes.rst`_, the static drop of
+both rails over both levels is `ccu_top_ir_rails.rst`_ (top run 9, bank
+run 12), and the bench cases and mutant runs of this pass are in
+`bench_tests_mutants.rst`_. Bank runs 9 and 11 are
 signed off (whole sign-off runs, SIGNOFF PASS), and bank run 11 also
 passes the project's clock slew check. Top run 9 rests on the partition
 views of bank run 9 and reached GDS after three detailed-route passes. Its
@@ -73,3 +90,8 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _checks_scan_reset.rst: checks_scan_reset.rst
 .. _bank_07_sram_clock.rst: bank_07_sram_clock.rst
 .. _ccu_top_signoff.rst: ccu_top_signoff.rst
+.. _ccu_top_route_convergence.rst: ccu_top_route_convergence.rst
+.. _ccu_top_views_flat.rst: ccu_top_views_flat.rst
+.. _ccu_top_clamp_modes.rst: ccu_top_clamp_modes.rst
+.. _ccu_top_ir_rails.rst: ccu_top_ir_rails.rst
+.. _bench_tests_mutants.rst: bench_tests_mutants.rst

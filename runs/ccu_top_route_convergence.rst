@@ -1,0 +1,152 @@
+Top run 10: routing convergence, pins, clock slew and the ECO stage
+====================================================================
+
+Top run 10 is the first top built on the views of the current partition
+(bank run 12, whose final database is byte for byte that of the signed-off
+bank run 11) and on the RTL with the replicated hit select (review table
+R22). It also carries the fixes below for the causes that top run 9 showed.
+
+Where the router's violations sat
+---------------------------------
+
+The detailed router of top run 9 left 22,950 violations after its first
+pass and 3,007 after its third, when the stage stopped::
+
+    [INFO DRT-0199]   Number of violations = 22950.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Recheck             14   3596      0   2638      0    978      0    249
+    Short                0   1865    100    490     20    566     38    186
+    eolKeepOut           0   5172      0    711      0    815      0    100
+
+``make route-map-top`` reads the router's report and the routed
+database and counts each marker by layer, type and the cell under it. For
+the 3,007 markers left in top run 9:
+
+=========================  ==========  ===========  ===================
+Master under the marker    Markers     Cells        Markers a 100 cells
+=========================  ==========  ===========  ===================
+``SDFHx1`` (scan flop)     1,018       11,257       9.0
+no cell (between cells)    740         --           --
+``OA211x2``                337         3,888        8.7
+``OAI22x1``                195         1,852        10.5
+``OA22x2``                 117         1,181        9.9
+``BUFx12``                 105         1,522        6.9
+``AO221x1`` (SLVT)         80          145          55.2
+``BUFx2``                  57          7,597        0.8
+=========================  ==========  ===========  ===================
+
+.. image:: ccu_top_route_violations_9.png
+
+The markers cover the whole spine, denser at the staging buffer (x = 50
+to 200 um) and at the collector, and sit on M2 and M3 at the pins of the
+larger cells. Small cells (buffers, inverters) carry almost none. The
+spine's rows held 7,869 um2 of cells in about 14,700 um2, 53%, against
+about 37% in the partition, which routes clean in five passes. The cause is
+pin access in a dense spine, not one region or one master, so the fixes are
+spread over the floorplan and the legalizer:
+
+* The spine is sized for 32% of the cell area after the scan swap instead
+  of 45%, 50.76 um instead of 36.45 um. The outline becomes 431.892 by
+  228.420 um (98,653 um2), inside the goal of 100,000 um2.
+* Every cell is legalized with one free site on each side.
+* The global router keeps half of M2's and 40% of M3's tracks for pin
+  access (0.3 on every layer before).
+* The detailed router runs to its own end, with no pass cap.
+
+The placer diverged (GPL-0305) in the scan stage's rough placement on the
+taller outline, with bins of 0.84 by 0.45 um that it chose itself. Both
+placements now use a grid of 256 by 256 bins.
+
+Port pins beside the straps
+---------------------------
+
+In top run 9 the M6 port pins at the west and east edges lay within the
+spacing of M6 strap ends, and the route stage cut the straps back. The
+pin script now reads the supply shapes on M4 and M6 that reach the die
+edge, closes each strap's height plus twice the layer's spacing and one
+pitch to pins, and fails if any pin lies within a supply shape's spacing.
+Top run 10 placed its pins clear of 36 strap bands::
+
+    port pins: 36 strap bands excluded at the edges, none within a supply shape's spacing
+
+``make pins-top-bad`` moves one pin onto a strap end and sees the check
+fail.
+
+Clock tree
+----------
+
+The clock tree stage now sizes every clock buffer or gate whose loads see
+more than 45 ps at SS on the placement estimate, ahead of the branch
+balancing, since top run 9's tree read 58.0 ps here and 67.9 ps once
+routed and extracted. In top run 10, 15 drivers were sized in each of two
+rounds, and 15 reached ``BUFx24`` while their loads still saw more than
+45 ps, because those slews come from wire, not from the driver. The
+balanced and repaired tree read::
+
+    repaired slow: WNS 22.6 ps, TNS 0.0 ps, hold 17.9 ps, clock slew 47.4 ps at clkbuf_leaf_66_clk_regs/A (16696 pins)
+    repaired fast: WNS 266.4 ps, TNS 0.0 ps, hold 7.8 ps, clock slew 40.8 ps at clkbuf_leaf_66_clk_regs/A (16696 pins)
+
+On the global routes the slew read 64.3 ps at SS (81.5 ps in top run 9).
+The routed figure is not yet known, since the route did not end in this
+pass.
+
+Global and detailed route of top run 10
+----------------------------------------
+
+After repair on the global routes, setup at SS was +1.2 ps and hold at FF
+-14.0 ps, with 400 hold buffers. The detailed router then ran with no pass
+cap on 12 threads:
+
+==========  ===================  ===================  ============
+Pass        Top run 9            Top run 10           Run 10 time
+==========  ===================  ===================  ============
+0           22,950               17,828               33 min 50 s
+1           3,903                2,539                40 min 46 s
+2           3,007 (stopped)      1,830                32 min 06 s
+==========  ===================  ===================  ============
+
+The first pass fell by 22%, to about 0.30 violations a cell, near the
+partition's 0.25 (2,939 for about 12,000 cells in bank run 11), but not
+to a fraction of top run 9's. Later passes fell by 28% each, which is too
+slow for the route to end within the stage's budget. The map of the
+1,830 violations left after the third pass shows two classes:
+
+.. image:: ccu_top_route_violations_10.png
+
+* 417 lie in bands along the two pin edges of the spine, 260 of them
+  against a supply shape: M5 spacing (140) and shorts (85), V4 cut
+  spacing, and M4 and M6 spacing. The M5 straps of the top ran up to the
+  partition edge, beside the partitions' M5 signal pins, and the rows
+  came within 0.54 um of it, so a wire into a pin that faced a strap end
+  had no room to turn.
+* 1,413 lie inside the spine at pin access on M2 and M3 (end-of-line
+  keep-outs and rechecks), under scan flip-flops (651, 5.8 a 100 cells)
+  and a few complex masters, ``AO221x1`` worst at 47 a 100 cells.
+
+Fixes for the next top run
+--------------------------
+
+Each is committed and takes effect in top run 11:
+
+* The rows keep 1.62 um from the partitions (0.54 um before), and the M5
+  and M6 straps end 0.1 um beyond the outer rows' rails, which they still
+  feed. The band between those rails and each pin edge is left to signal
+  wires.
+* Scan flip-flops get two free sites on each side in legalization.
+* ``AO221x1`` is kept out of synthesis and repair.
+
+Not done in this pass
+---------------------
+
+Top run 10's detailed route did not end before the work stopped, so its
+ECO stage, finish, GDS and sign-off did not run, and its routed clock slew
+and timing are unknown. The ECO stage was tried once on top run 9's routed
+database (4 threads): on the extracted layout it found what sign-off had
+found (setup -51.3 ps at SS, hold -10.9 ps at FF and -0.6 ps at TT,
+clock slew 67.9 ps), sized 13 clock drivers to bring the slew to 58.4 ps,
+inserted 269 hold buffers and resized 40 cells, and marked 655 nets for
+routing again. Its detailed route then ran its first pass over the whole
+top, as the main route does, and was stopped after about 40 minutes. At
+the top, an ECO that adds cells therefore costs at least one whole
+detailed-route pass. The stage keeps the routed database unchanged when
+timing, clock slew and the electrical limits are already met.
