@@ -207,9 +207,12 @@ Second review
      - high
      - The tree is built to the slew limit at SS. Slew is checked at every
        corner and mode, and setup and hold are repaired at SS and FF.
-     - signoff ``slack`` and ``electrical``, clock slew check script, once
-       the clock tree and routing are built
-     - not built yet
+     - signoff ``slack`` and ``electrical``, clock slew check script
+       (``make clock-slew``) at every corner and mode on the routed layout
+     - built: the check runs in ``make signoff``, the partition passes at
+       every corner (57.9 ps at SS, bank run 12), and the top's tree sizes
+       its drivers for 45 ps at SS. The top failed at 67.9 ps at SS on top
+       run 9, and top run 10 was not routed to the end.
 
 Later changes
 -------------
