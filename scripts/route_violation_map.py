@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
-"""Map the detailed router's violations by place, layer and cell master.
-
-usage: route_violation_map.py DRC_REPORT INSTANCES_CSV OUT_PNG OUT_SUMMARY [TITLE]
-INSTANCES_CSV has one line per instance: name,master,xmin,ymin,xmax,ymax in database units.
-"""
+# usage: route_violation_map.py DRC_REPORT INSTANCES_CSV OUT_PNG OUT_SUMMARY [TITLE]
+# INSTANCES_CSV: name,master,xmin,ymin,xmax,ymax in database units, one instance a line
 import collections
 import re
 import sys
@@ -37,7 +34,7 @@ def read_instances(path):
 
 def main():
     if len(sys.argv) < 5:
-        sys.exit(__doc__)
+        sys.exit("usage: route_violation_map.py DRC_REPORT INSTANCES_CSV OUT_PNG OUT_SUMMARY [TITLE]")
     violations = read_violations(sys.argv[1])
     cells = read_instances(sys.argv[2])
     title = sys.argv[5] if len(sys.argv) > 5 else sys.argv[1]
@@ -99,7 +96,7 @@ def main():
         y1 = height - (by + 1) * BIN_UM * scale
         draw.rectangle([x1, y1, x1 + BIN_UM * scale, y1 + BIN_UM * scale], fill=colour)
     draw.rectangle([0, 0, width - 1, height - 1], outline=(0, 0, 0))
-    draw.text((8, height + 8), f"{title}: {total} violations, 4 um bins, peak {peak} a bin", fill=(0, 0, 0))
+    draw.text((8, height + 8), f"{title}: {total} violations, 4 um bins, peak {peak} a bin (scripts/route_violation_map.py)", fill=(0, 0, 0))
     image.save(sys.argv[3])
 
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # usage: signoff_all.sh
-# Both levels to GDS, the sign-off command at each level and the project's own checks, in one call.
-# The partition's sign-off and checks run beside the top's flow, and the top's own checks beside its
-# sign-off run. Each group's wall time goes to build/checks/signoff_times.txt and each stage's to
-# build/stage_times.txt.
 set -u -o pipefail
 
 mkdir -p build/checks
@@ -20,7 +16,7 @@ step() {
   return $status
 }
 
-# partition
+# partition, then its sign-off beside the top's flow
 step gds-bank make --no-print-directory gds-bank || exit 1
 
 step bank-checks scripts/run_checks.sh \
