@@ -61,9 +61,13 @@ off (Dunmore-CCU README), so the views carry its setup and hold misses.
 Outline and pins
 ----------------
 
-The slice is 431.892 um wide and 214.110 um tall, origin at its lower left
-corner. Every signal pin sits on the west or east edge, on M4 or M6,
-between y = 88.9 um and y = 125.2 um, within the spine.
+The slice is 431.892 um wide and 214.110 um tall in top run 9, origin at
+its lower left corner. Every signal pin sits on the west or east edge, on
+M4 or M6, between y = 88.9 um and y = 125.2 um, within the spine. The
+current flow builds a taller spine, 431.892 by 230.580 um with the pins
+between y = 88.83 um and y = 141.75 um, and keeps every pin clear of the
+M6 straps, so the positions in the table below are top run 9's and change
+with the next routed top.
 
 =================================================  =====  ======  ===============
 Ports                                              Edge   Layers  y (um)
@@ -100,13 +104,13 @@ a 50 um grid over the slice outline.
 Region                          Bump rows  Nets
 ==============================  =========  ==========================
 north row (banks 4 to 7)        2          ``VDD_SW`` and ``VSS``
-spine, at its south edge        1          ``VDD`` and ``VSS``
-south row (banks 0 to 3)        1          ``VDD`` and ``VSS``
+spine                           1          ``VDD`` and ``VSS``
+south row (banks 0 to 3)        2          ``VDD`` and ``VSS``
 ==============================  =========  ==========================
 
 Within each row the supply and ``VSS`` bumps alternate, and adjacent rows
 are offset by one bump, which gives a checkerboard. The grid has 9 columns
-and 4 rows, with 9 ``VDD``, 9 ``VDD_SW`` and 18 ``VSS`` bumps. Their
+and 5 rows, with 14 ``VDD``, 9 ``VDD_SW`` and 22 ``VSS`` bumps. Their
 positions are given in Dunmore-CCU plan, Power grid and bumps. ``VSS`` is
 shared by both rails.
 

@@ -591,16 +591,18 @@ row, in which the outputs of banks 4 to 7 are forced unknown while
 Floorplan
 ---------
 
-The top is a rectangle of 431.892 by 228.420 um (98,653 um2, against the
+The top is a rectangle of 431.892 by 230.580 um (99,585 um2, against the
 outline goal of 100,000 um2), running west to east. The south row holds banks 0 to 3 from west to east. The north row
 holds banks 4 to 7 mirrored about the x axis (MX), so bank n+4 faces bank n
 across the spine and the pins of all partitions face it. ``ccu_bank`` is
 hardened once with its signal pins on its north edge, and the north row
 places it MX. Channels between partitions are 6 um, within the limit of
-10 um, and hold no top cells, because rows exist only in the spine, 0.54 um
-clear of the partitions.
+10 um, and hold no top cells, because rows exist only in the spine, 1.62 um
+clear of the partitions. The grid's M5 and M6 straps end 0.1 um beyond the
+outer rows' rails, so that the band between those rails and the partitions'
+pin edges is left to the wires into the partitions' M5 pins.
 
-The spine is 50.76 um (188 rows) tall and holds from west to east the
+The spine is 52.92 um (196 rows) tall and holds from west to east the
 ingress pins and ``clk`` entry, the staging buffer, dispatch and ring node,
 the column merges with the clamps beside the north partitions, and the
 collector and egress pins at the east end. The ring enters on the west edge
@@ -613,7 +615,7 @@ about the 37% at which the partition routes clean. At 45%, the routed spine
 of top run 9 held 53% of its row area, and the detailed router's first
 pass left 22,950 violations, mostly pin access on M2 and M3 (run record
 ccu_top routing convergence). Every cell is legalized with one free site on
-each side. Its horizontal tracks are checked against its busiest cut, between
+each side, and every scan flip-flop with two. Its horizontal tracks are checked against its busiest cut, between
 columns 2 and 3. That cut carries about 540 signals (the request bus and
 the beats of three columns) against about 710 M4 and 530 M6 tracks, and the
 trial global route of top run 3 shows no overflow on M2 to M7.
@@ -650,11 +652,11 @@ straps of its own net. The spine's M7 signal tracks next to the north row
 are counted against the vias of both rails.
 
 Bumps lie on a 50 um grid over the outline in a checkerboard of supply and
-``VSS``. The grid has 9 columns (x = 15.946 to 415.946 um) and 4 rows, at
-y = 56.98, 106.98, 156.98 and 206.98 um. Its phase puts the two upper rows
-over the north row (139.59 to 224.37 um), where they carry ``VDD_SW``. The
-lower rows lie over the south row and at the south edge of the spine, and
-carry ``VDD``. This gives 9 ``VDD``, 9 ``VDD_SW`` and 18 ``VSS`` bumps
+``VSS``. The grid has 9 columns (x = 15.946 to 415.946 um) and 5 rows, at
+y = 9.14, 59.14, 109.14, 159.14 and 209.14 um. Its phase puts the two upper
+rows over the north row (141.75 to 226.53 um), where they carry ``VDD_SW``.
+The lower rows lie over the south row and the spine, and carry ``VDD``. This
+gives 14 ``VDD``, 9 ``VDD_SW`` and 22 ``VSS`` bumps
 (run record ccu_top floorplan and power grid). Every bump is a feed point
 for the IR analysis, spread over its pad.
 

@@ -95,6 +95,6 @@ reason = "held stable from before the request rises until the acknowledge is see
 mode = "eight_bank"
 # bump feed points: three points on each M9 strap of the bump's own net under its 16 um pad,
 # written by flow/ccu_top/pdn.tcl to build/ccu_top/power_sources.toml (pasted below)
-sources.VDD = [["M9", 22.193, 50.980], ["M9", 22.193, 56.980], ["M9", 22.193, 62.980], ["M9", 13.860, 50.980], ["M9", 13.860, 56.980], ["M9", 13.860, 62.980], ["M9", 122.189, 50.980], ["M9", 122.189, 56.980], ["M9", 122.189, 62.980], ["M9", 113.856, 50.980], ["M9", 113.856, 56.980], ["M9", 113.856, 62.980], ["M9", 222.185, 50.980], ["M9", 222.185, 56.980], ["M9", 222.185, 62.980], ["M9", 213.852, 50.980], ["M9", 213.852, 56.980], ["M9", 213.852, 62.980], ["M9", 322.181, 50.980], ["M9", 322.181, 56.980], ["M9", 322.181, 62.980], ["M9", 313.848, 50.980], ["M9", 313.848, 56.980], ["M9", 313.848, 62.980], ["M9", 422.177, 50.980], ["M9", 422.177, 56.980], ["M9", 422.177, 62.980], ["M9", 413.844, 50.980], ["M9", 413.844, 56.980], ["M9", 413.844, 62.980], ["M9", 72.191, 100.980], ["M9", 72.191, 106.980], ["M9", 72.191, 112.980], ["M9", 63.858, 100.980], ["M9", 63.858, 106.980], ["M9", 63.858, 112.980], ["M9", 172.187, 100.980], ["M9", 172.187, 106.980], ["M9", 172.187, 112.980], ["M9", 163.854, 100.980], ["M9", 163.854, 106.980], ["M9", 163.854, 112.980], ["M9", 272.183, 100.980], ["M9", 272.183, 106.980], ["M9", 272.183, 112.980], ["M9", 263.850, 100.980], ["M9", 263.850, 106.980], ["M9", 263.850, 112.980], ["M9", 372.179, 100.980], ["M9", 372.179, 106.980], ["M9", 372.179, 112.980], ["M9", 363.846, 100.980], ["M9", 363.846, 106.980], ["M9", 363.846, 112.980]]
-sources.VSS = [["M9", 68.027, 50.980], ["M9", 68.027, 56.980], ["M9", 68.027, 62.980], ["M9", 59.694, 50.980], ["M9", 59.694, 56.980], ["M9", 59.694, 62.980], ["M9", 168.023, 50.980], ["M9", 168.023, 56.980], ["M9", 168.023, 62.980], ["M9", 159.690, 50.980], ["M9", 159.690, 56.980], ["M9", 159.690, 62.980], ["M9", 268.019, 50.980], ["M9", 268.019, 56.980], ["M9", 268.019, 62.980], ["M9", 259.686, 50.980], ["M9", 259.686, 56.980], ["M9", 259.686, 62.980], ["M9", 368.015, 50.980], ["M9", 368.015, 56.980], ["M9", 368.015, 62.980], ["M9", 359.682, 50.980], ["M9", 359.682, 56.980], ["M9", 359.682, 62.980], ["M9", 18.029, 100.980], ["M9", 18.029, 106.980], ["M9", 18.029, 112.980], ["M9", 9.696, 100.980], ["M9", 9.696, 106.980], ["M9", 9.696, 112.980], ["M9", 118.025, 100.980], ["M9", 118.025, 106.980], ["M9", 118.025, 112.980], ["M9", 109.692, 100.980], ["M9", 109.692, 106.980], ["M9", 109.692, 112.980], ["M9", 218.021, 100.980], ["M9", 218.021, 106.980], ["M9", 218.021, 112.980], ["M9", 209.688, 100.980], ["M9", 209.688, 106.980], ["M9", 209.688, 112.980], ["M9", 318.017, 100.980], ["M9", 318.017, 106.980], ["M9", 318.017, 112.980], ["M9", 309.684, 100.980], ["M9", 309.684, 106.980], ["M9", 309.684, 112.980], ["M9", 418.013, 100.980], ["M9", 418.013, 106.980], ["M9", 418.013, 112.980], ["M9", 409.680, 100.980], ["M9", 409.680, 106.980], ["M9", 409.680, 112.980], ["M9", 68.027, 150.980], ["M9", 68.027, 156.980], ["M9", 68.027, 162.980], ["M9", 59.694, 150.980], ["M9", 59.694, 156.980], ["M9", 59.694, 162.980], ["M9", 168.023, 150.980], ["M9", 168.023, 156.980], ["M9", 168.023, 162.980], ["M9", 159.690, 150.980], ["M9", 159.690, 156.980], ["M9", 159.690, 162.980], ["M9", 268.019, 150.980], ["M9", 268.019, 156.980], ["M9", 268.019, 162.980], ["M9", 259.686, 150.980], ["M9", 259.686, 156.980], ["M9", 259.686, 162.980], ["M9", 368.015, 150.980], ["M9", 368.015, 156.980], ["M9", 368.015, 162.980], ["M9", 359.682, 150.980], ["M9", 359.682, 156.980], ["M9", 359.682, 162.980], ["M9", 18.029, 200.980], ["M9", 18.029, 206.980], ["M9", 18.029, 212.980], ["M9", 9.696, 200.980], ["M9", 9.696, 206.980], ["M9", 9.696, 212.980], ["M9", 118.025, 200.980], ["M9", 118.025, 206.980], ["M9", 118.025, 212.980], ["M9", 109.692, 200.980], ["M9", 109.692, 206.980], ["M9", 109.692, 212.980], ["M9", 218.021, 200.980], ["M9", 218.021, 206.980], ["M9", 218.021, 212.980], ["M9", 209.688, 200.980], ["M9", 209.688, 206.980], ["M9", 209.688, 212.980], ["M9", 318.017, 200.980], ["M9", 318.017, 206.980], ["M9", 318.017, 212.980], ["M9", 309.684, 200.980], ["M9", 309.684, 206.980], ["M9", 309.684, 212.980], ["M9", 418.013, 200.980], ["M9", 418.013, 206.980], ["M9", 418.013, 212.980], ["M9", 409.680, 200.980], ["M9", 409.680, 206.980], ["M9", 409.680, 212.980]]
-sources.VDD_SW = [["M9", 22.193, 150.980], ["M9", 22.193, 156.980], ["M9", 22.193, 162.980], ["M9", 13.860, 150.980], ["M9", 13.860, 156.980], ["M9", 13.860, 162.980], ["M9", 122.189, 150.980], ["M9", 122.189, 156.980], ["M9", 122.189, 162.980], ["M9", 113.856, 150.980], ["M9", 113.856, 156.980], ["M9", 113.856, 162.980], ["M9", 222.185, 150.980], ["M9", 222.185, 156.980], ["M9", 222.185, 162.980], ["M9", 213.852, 150.980], ["M9", 213.852, 156.980], ["M9", 213.852, 162.980], ["M9", 322.181, 150.980], ["M9", 322.181, 156.980], ["M9", 322.181, 162.980], ["M9", 313.848, 150.980], ["M9", 313.848, 156.980], ["M9", 313.848, 162.980], ["M9", 422.177, 150.980], ["M9", 422.177, 156.980], ["M9", 422.177, 162.980], ["M9", 413.844, 150.980], ["M9", 413.844, 156.980], ["M9", 413.844, 162.980], ["M9", 72.191, 200.980], ["M9", 72.191, 206.980], ["M9", 72.191, 212.980], ["M9", 63.858, 200.980], ["M9", 63.858, 206.980], ["M9", 63.858, 212.980], ["M9", 172.187, 200.980], ["M9", 172.187, 206.980], ["M9", 172.187, 212.980], ["M9", 163.854, 200.980], ["M9", 163.854, 206.980], ["M9", 163.854, 212.980], ["M9", 272.183, 200.980], ["M9", 272.183, 206.980], ["M9", 272.183, 212.980], ["M9", 263.850, 200.980], ["M9", 263.850, 206.980], ["M9", 263.850, 212.980], ["M9", 372.179, 200.980], ["M9", 372.179, 206.980], ["M9", 372.179, 212.980], ["M9", 363.846, 200.980], ["M9", 363.846, 206.980], ["M9", 363.846, 212.980]]
+sources.VDD = [["M9", 22.193, 3.140], ["M9", 22.193, 9.140], ["M9", 22.193, 15.140], ["M9", 13.860, 3.140], ["M9", 13.860, 9.140], ["M9", 13.860, 15.140], ["M9", 122.189, 3.140], ["M9", 122.189, 9.140], ["M9", 122.189, 15.140], ["M9", 113.856, 3.140], ["M9", 113.856, 9.140], ["M9", 113.856, 15.140], ["M9", 222.185, 3.140], ["M9", 222.185, 9.140], ["M9", 222.185, 15.140], ["M9", 213.852, 3.140], ["M9", 213.852, 9.140], ["M9", 213.852, 15.140], ["M9", 322.181, 3.140], ["M9", 322.181, 9.140], ["M9", 322.181, 15.140], ["M9", 313.848, 3.140], ["M9", 313.848, 9.140], ["M9", 313.848, 15.140], ["M9", 422.177, 3.140], ["M9", 422.177, 9.140], ["M9", 422.177, 15.140], ["M9", 413.844, 3.140], ["M9", 413.844, 9.140], ["M9", 413.844, 15.140], ["M9", 72.191, 53.140], ["M9", 72.191, 59.140], ["M9", 72.191, 65.140], ["M9", 63.858, 53.140], ["M9", 63.858, 59.140], ["M9", 63.858, 65.140], ["M9", 172.187, 53.140], ["M9", 172.187, 59.140], ["M9", 172.187, 65.140], ["M9", 163.854, 53.140], ["M9", 163.854, 59.140], ["M9", 163.854, 65.140], ["M9", 272.183, 53.140], ["M9", 272.183, 59.140], ["M9", 272.183, 65.140], ["M9", 263.850, 53.140], ["M9", 263.850, 59.140], ["M9", 263.850, 65.140], ["M9", 372.179, 53.140], ["M9", 372.179, 59.140], ["M9", 372.179, 65.140], ["M9", 363.846, 53.140], ["M9", 363.846, 59.140], ["M9", 363.846, 65.140], ["M9", 22.193, 103.140], ["M9", 22.193, 109.140], ["M9", 22.193, 115.140], ["M9", 13.860, 103.140], ["M9", 13.860, 109.140], ["M9", 13.860, 115.140], ["M9", 122.189, 103.140], ["M9", 122.189, 109.140], ["M9", 122.189, 115.140], ["M9", 113.856, 103.140], ["M9", 113.856, 109.140], ["M9", 113.856, 115.140], ["M9", 222.185, 103.140], ["M9", 222.185, 109.140], ["M9", 222.185, 115.140], ["M9", 213.852, 103.140], ["M9", 213.852, 109.140], ["M9", 213.852, 115.140], ["M9", 322.181, 103.140], ["M9", 322.181, 109.140], ["M9", 322.181, 115.140], ["M9", 313.848, 103.140], ["M9", 313.848, 109.140], ["M9", 313.848, 115.140], ["M9", 422.177, 103.140], ["M9", 422.177, 109.140], ["M9", 422.177, 115.140], ["M9", 413.844, 103.140], ["M9", 413.844, 109.140], ["M9", 413.844, 115.140]]
+sources.VSS = [["M9", 68.027, 3.140], ["M9", 68.027, 9.140], ["M9", 68.027, 15.140], ["M9", 59.694, 3.140], ["M9", 59.694, 9.140], ["M9", 59.694, 15.140], ["M9", 168.023, 3.140], ["M9", 168.023, 9.140], ["M9", 168.023, 15.140], ["M9", 159.690, 3.140], ["M9", 159.690, 9.140], ["M9", 159.690, 15.140], ["M9", 268.019, 3.140], ["M9", 268.019, 9.140], ["M9", 268.019, 15.140], ["M9", 259.686, 3.140], ["M9", 259.686, 9.140], ["M9", 259.686, 15.140], ["M9", 368.015, 3.140], ["M9", 368.015, 9.140], ["M9", 368.015, 15.140], ["M9", 359.682, 3.140], ["M9", 359.682, 9.140], ["M9", 359.682, 15.140], ["M9", 18.029, 53.140], ["M9", 18.029, 59.140], ["M9", 18.029, 65.140], ["M9", 9.696, 53.140], ["M9", 9.696, 59.140], ["M9", 9.696, 65.140], ["M9", 118.025, 53.140], ["M9", 118.025, 59.140], ["M9", 118.025, 65.140], ["M9", 109.692, 53.140], ["M9", 109.692, 59.140], ["M9", 109.692, 65.140], ["M9", 218.021, 53.140], ["M9", 218.021, 59.140], ["M9", 218.021, 65.140], ["M9", 209.688, 53.140], ["M9", 209.688, 59.140], ["M9", 209.688, 65.140], ["M9", 318.017, 53.140], ["M9", 318.017, 59.140], ["M9", 318.017, 65.140], ["M9", 309.684, 53.140], ["M9", 309.684, 59.140], ["M9", 309.684, 65.140], ["M9", 418.013, 53.140], ["M9", 418.013, 59.140], ["M9", 418.013, 65.140], ["M9", 409.680, 53.140], ["M9", 409.680, 59.140], ["M9", 409.680, 65.140], ["M9", 68.027, 103.140], ["M9", 68.027, 109.140], ["M9", 68.027, 115.140], ["M9", 59.694, 103.140], ["M9", 59.694, 109.140], ["M9", 59.694, 115.140], ["M9", 168.023, 103.140], ["M9", 168.023, 109.140], ["M9", 168.023, 115.140], ["M9", 159.690, 103.140], ["M9", 159.690, 109.140], ["M9", 159.690, 115.140], ["M9", 268.019, 103.140], ["M9", 268.019, 109.140], ["M9", 268.019, 115.140], ["M9", 259.686, 103.140], ["M9", 259.686, 109.140], ["M9", 259.686, 115.140], ["M9", 368.015, 103.140], ["M9", 368.015, 109.140], ["M9", 368.015, 115.140], ["M9", 359.682, 103.140], ["M9", 359.682, 109.140], ["M9", 359.682, 115.140], ["M9", 18.029, 153.140], ["M9", 18.029, 159.140], ["M9", 18.029, 165.140], ["M9", 9.696, 153.140], ["M9", 9.696, 159.140], ["M9", 9.696, 165.140], ["M9", 118.025, 153.140], ["M9", 118.025, 159.140], ["M9", 118.025, 165.140], ["M9", 109.692, 153.140], ["M9", 109.692, 159.140], ["M9", 109.692, 165.140], ["M9", 218.021, 153.140], ["M9", 218.021, 159.140], ["M9", 218.021, 165.140], ["M9", 209.688, 153.140], ["M9", 209.688, 159.140], ["M9", 209.688, 165.140], ["M9", 318.017, 153.140], ["M9", 318.017, 159.140], ["M9", 318.017, 165.140], ["M9", 309.684, 153.140], ["M9", 309.684, 159.140], ["M9", 309.684, 165.140], ["M9", 418.013, 153.140], ["M9", 418.013, 159.140], ["M9", 418.013, 165.140], ["M9", 409.680, 153.140], ["M9", 409.680, 159.140], ["M9", 409.680, 165.140], ["M9", 68.027, 203.140], ["M9", 68.027, 209.140], ["M9", 68.027, 215.140], ["M9", 59.694, 203.140], ["M9", 59.694, 209.140], ["M9", 59.694, 215.140], ["M9", 168.023, 203.140], ["M9", 168.023, 209.140], ["M9", 168.023, 215.140], ["M9", 159.690, 203.140], ["M9", 159.690, 209.140], ["M9", 159.690, 215.140], ["M9", 268.019, 203.140], ["M9", 268.019, 209.140], ["M9", 268.019, 215.140], ["M9", 259.686, 203.140], ["M9", 259.686, 209.140], ["M9", 259.686, 215.140], ["M9", 368.015, 203.140], ["M9", 368.015, 209.140], ["M9", 368.015, 215.140], ["M9", 359.682, 203.140], ["M9", 359.682, 209.140], ["M9", 359.682, 215.140]]
+sources.VDD_SW = [["M9", 72.191, 153.140], ["M9", 72.191, 159.140], ["M9", 72.191, 165.140], ["M9", 63.858, 153.140], ["M9", 63.858, 159.140], ["M9", 63.858, 165.140], ["M9", 172.187, 153.140], ["M9", 172.187, 159.140], ["M9", 172.187, 165.140], ["M9", 163.854, 153.140], ["M9", 163.854, 159.140], ["M9", 163.854, 165.140], ["M9", 272.183, 153.140], ["M9", 272.183, 159.140], ["M9", 272.183, 165.140], ["M9", 263.850, 153.140], ["M9", 263.850, 159.140], ["M9", 263.850, 165.140], ["M9", 372.179, 153.140], ["M9", 372.179, 159.140], ["M9", 372.179, 165.140], ["M9", 363.846, 153.140], ["M9", 363.846, 159.140], ["M9", 363.846, 165.140], ["M9", 22.193, 203.140], ["M9", 22.193, 209.140], ["M9", 22.193, 215.140], ["M9", 13.860, 203.140], ["M9", 13.860, 209.140], ["M9", 13.860, 215.140], ["M9", 122.189, 203.140], ["M9", 122.189, 209.140], ["M9", 122.189, 215.140], ["M9", 113.856, 203.140], ["M9", 113.856, 209.140], ["M9", 113.856, 215.140], ["M9", 222.185, 203.140], ["M9", 222.185, 209.140], ["M9", 222.185, 215.140], ["M9", 213.852, 203.140], ["M9", 213.852, 209.140], ["M9", 213.852, 215.140], ["M9", 322.181, 203.140], ["M9", 322.181, 209.140], ["M9", 322.181, 215.140], ["M9", 313.848, 203.140], ["M9", 313.848, 209.140], ["M9", 313.848, 215.140], ["M9", 422.177, 203.140], ["M9", 422.177, 209.140], ["M9", 422.177, 215.140], ["M9", 413.844, 203.140], ["M9", 413.844, 209.140], ["M9", 413.844, 215.140]]
