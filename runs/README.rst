@@ -41,7 +41,7 @@ bank 11  GDS, whole sign-off run, SIGNOFF PASS             0.181   0.000   0.001
 top 9    GDS, whole sign-off run (FAIL)                    -0.051  -9.734  -0.011  0         --   7,869, die 431.9 x 214.1       `ccu_top_signoff.rst`_
 bank 12  GDS (ECO stage, no change), SIGNOFF PASS          0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_route_convergence.rst`_
 top 10a  scan stage; placer diverged (GPL-0305)            --      --      --      --        --   die 431.9 x 228.4              `ccu_top_route_convergence.rst`_
-top 10   detailed route, stopped after its third pass      0.001   0.000   -0.014  0         --   8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
+top 10   detailed route, stopped in its seventh pass       0.001   0.000   -0.014  0         322  8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 12 and top run 10 are the current state. Bank run 12 is bank
@@ -49,8 +49,9 @@ run 11 passed through the new ECO stage, which found hold met at every
 corner and changed nothing, and it passed a whole sign-off run again. Top
 run 10 is built on bank run 12's views and the changed RTL. Its row gives
 the figures after repair on the global routes (setup at SS, hold at FF)
-and the cell area after the clock tree, and its detailed route had 1,830
-violations left after its third pass (pass table and maps in its record).
+and the cell area after the clock tree. Its detailed route fell to 322
+violations in six passes, all along the partitions' pin edges, and stood
+still there (pass table and maps in its record).
 Top run 10a was the same build stopped in the scan stage, where the placer
 diverged on its own bin grid. Before them, bank run 11 and top run 9 were
 the current state. The partition views against flat timing are

@@ -103,13 +103,15 @@ Pass        Top run 9            Top run 10           Run 10 time
 0           22,950               17,828               33 min 50 s
 1           3,903                2,539                40 min 46 s
 2           3,007 (stopped)      1,830                32 min 06 s
+3                                374                  19 min 23 s
+4                                328                  3 min 38 s
+5                                322                  about 4 min
 ==========  ===================  ===================  ============
 
 The first pass fell by 22%, to about 0.30 violations a cell, near the
 partition's 0.25 (2,939 for about 12,000 cells in bank run 11), but not
-to a fraction of top run 9's. Later passes fell by 28% each, which is too
-slow for the route to end within the stage's budget. The map of the
-1,830 violations left after the third pass shows two classes:
+to a fraction of top run 9's. The third pass left 1,830 violations in two
+classes:
 
 .. image:: ccu_top_route_violations_10.png
 
@@ -123,10 +125,21 @@ slow for the route to end within the stage's budget. The map of the
   keep-outs and rechecks), under scan flip-flops (651, 5.8 a 100 cells)
   and a few complex masters, ``AO221x1`` worst at 47 a 100 cells.
 
+The router cleared the second class in its fourth and fifth passes. The
+328 violations left after the fifth pass all lie along the two pin edges
+(258 on M5, 35 on M4, 19 on M6, 15 on M3), every one within 2 um of a
+partition edge and 258 of them against a supply shape, and the next pass
+left 322. The route then stood still on violations that it cannot clear,
+and it was stopped in its seventh pass:
+
+.. image:: ccu_top_route_violations_10_pass4.png
+
 Fixes for the next top run
 --------------------------
 
-Each is committed and takes effect in top run 11:
+Each is committed and takes effect in top run 11. The first answers the
+violations that the router could not clear, and the other two the pin
+access that cost it four passes:
 
 * The rows keep 1.62 um from the partitions (0.54 um before), and the M5
   and M6 straps end 0.1 um beyond the outer rows' rails, which they still
@@ -138,9 +151,10 @@ Each is committed and takes effect in top run 11:
 Not done in this pass
 ---------------------
 
-Top run 10's detailed route did not end before the work stopped, so its
-ECO stage, finish, GDS and sign-off did not run, and its routed clock slew
-and timing are unknown. The ECO stage was tried once on top run 9's routed
+Top run 10's detailed route was stopped once it stood still at the pin
+edges, so its ECO stage, finish, GDS and sign-off did not run, and its
+routed clock slew and timing are unknown. Top run 11, with the fixes
+above, was built to its global route in this pass. The ECO stage was tried once on top run 9's routed
 database (4 threads): on the extracted layout it found what sign-off had
 found (setup -51.3 ps at SS, hold -10.9 ps at FF and -0.6 ps at TT,
 clock slew 67.9 ps), sized 13 clock drivers to bring the slew to 58.4 ps,
