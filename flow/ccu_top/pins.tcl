@@ -86,3 +86,21 @@ proc place_top_pins {spine_bottom spine_top} {
   }
   puts "port pins: [llength $excluded] strap bands excluded at the edges, none within a supply shape's spacing"
 }
+
+# spine edges between the partition rows, as the floorplan gave them to the pin constraints
+proc spine_edges {} {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set bottom 0
+  set top [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      set bottom [expr {max($bottom, [$box yMax])}]
+    } else {
+      set top [expr {min($top, [$box yMin])}]
+    }
+  }
+  return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
+}

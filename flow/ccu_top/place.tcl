@@ -10,18 +10,9 @@ source $::env(TOP_PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* AO221x1_ASAP7*}
 set block [ord::get_db_block]
 
-# spine edges from its rows
-set spine_bottom 1e9
-set spine_top 0
-foreach row [$block getRows] {
-  set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
-  set spine_bottom [expr {min($spine_bottom, $y)}]
-  set spine_top [expr {max($spine_top, $y + 0.27)}]
-}
-
 # pins follow the placed logic, then timing-driven placement
 global_placement -skip_io -density 0.5 -bin_grid_count 256
-place_top_pins [expr {$spine_bottom - 0.54}] [expr {$spine_top + 0.54}]
+place_top_pins {*}[spine_edges]
 global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1 -bin_grid_count 256
 
 # port buffers and electrical repair
