@@ -59,6 +59,10 @@ flat-timing-bad:
 	grep -q 'group=annotation result=fail' build/checks/flat_timing_dropped_net/summary.txt
 	! $(call flat_timing_case,no_derate,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),tests/cases/ccu_top_no_derate.sdc)
 	grep -q 'group=derate result=fail' build/checks/flat_timing_no_derate/summary.txt
+	mkdir -p $(FLAT_CASES)/stopped_reference
+	cp constraints/ccu_top.*.sdc tests/cases/ccu_top_stopped_reference.sdc $(FLAT_CASES)/stopped_reference/
+	! $(call flat_timing_case,stopped_reference,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(FLAT_CASES)/stopped_reference/ccu_top_stopped_reference.sdc)
+	grep -q 'group=ports result=fail' build/checks/flat_timing_stopped_reference/summary.txt
 
 LEVEL_CASES := build/checks/level_metrics_slvt_swap
 

@@ -166,6 +166,35 @@ if {![dict exists $derates fakeram,late]} {
   summary derate [list fakeram_late=[dict get $derates fakeram,late] source=sdc result=pass]
 }
 
+# ports with live logic and no timed path
+# An output whose budget refers to a clock that never arrives keeps its paths but loses their required
+# time. An input with such a budget, or with every path excepted, shows no path at all, as do clock
+# ports and ports whose logic is constant or unread, so this check does not see those. OpenSTA passes no
+# clock through a clock gate whose test enable is held at 1, so in scan_shift the shift paths into gated
+# registers read untimed here as well, and that mode is only reported.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_sources [get_full_name $source] 1
+  }
+}
+set untimed {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[dict exists $clock_sources $name]} continue
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  if {[llength [find_timing_paths $side $port -path_delay max -group_path_count 1]]} continue
+  if {![llength [find_timing_paths $side $port -path_delay max -group_path_count 1 -unconstrained]]} continue
+  lappend untimed $name
+}
+if {![llength $untimed]} {
+  summary ports [list untimed=0 result=pass]
+} elseif {$mode eq "scan_shift"} {
+  summary ports [list untimed=[llength $untimed] first=[lindex $untimed 0] result=reported]
+} else {
+  fail ports "[llength $untimed] ports with logic and no timed path, first [lindex $untimed 0]"
+}
+
 # registers and macros of each level
 set top_index {}
 set bank_index {}
