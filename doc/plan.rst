@@ -418,7 +418,15 @@ crossings.
 Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5%
 OCV, 35 ps setup uncertainty and 10 ps hold uncertainty. Setup and hold are
 both repaired and checked at SS and at FF in all modes. The clock tree is
-built to the clock slew limit at SS, where slew is largest. The slew at
+built to the clock slew limit at SS, where slew is largest. Before the
+branches are balanced, every clock buffer or gate whose loads see more than
+45 ps at SS on the placement estimate is sized up, because the routed tree
+of top run 9 read about 10 ps more than that estimate. After detailed
+routing, an ECO stage at each level extracts the layout and repairs what it
+misses (at the partition hold at SS, TT and FF and the slew and capacitance
+limits, at the top also setup and the clock slew), legalizes only the new
+and resized cells and routes their nets again. A level that misses nothing
+is kept as routed. The slew at
 every pin of the clock tree (buffers, gates and clock pins) is read on the
 final layout at every corner and mode, and ``make signoff`` fails where one
 is over the limit.

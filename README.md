@@ -19,37 +19,50 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 11,
-built and signed off at commit 08dba83 (figures in `runs/signoff.csv`),
-which also passes the project's clock slew check at every corner. `ccu_top`
-reached GDS with the partitions' GDS merged (top run 9, flow of commit
-1163571, on the views of bank run 9, which is also signed off), and its whole
-`signoff run` in all three modes gave SIGNOFF FAIL: 23 checks passed,
-including `gatesim`, `levels`, `goals` and `ir`. `slack`, `electrical`,
-`routing`, `drc` (378 markers) and `lvs` (64 shorts) stay open in
-`signoff/pending`. `sdc` failed on the four-bank port budgets, whose
-reference register lay behind a clamped clock gate, and passes with the
-constraints fixed since (same layout, timing checks only). Of the project's
-own checks on the routed top, flat timing and clock slew fail, and scan
-flush, reset and clamp simulation, level metrics and the IR estimate pass.
-Figures below are sign-off's unless named otherwise. The top has not yet
-been built on bank run 11's views, and no ECO stage has run.
+The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
+(the flow at commit e8de354, whose new ECO stage found hold met at every
+corner and left the database byte for byte that of bank run 11; figures in
+`runs/signoff.csv`). `ccu_top` run 10 is the first top built on the current
+partition's views and on the changed RTL, with a taller spine, pins clear of
+the straps, clock drivers sized at the tree, and an ECO stage after routing
+(record `runs/ccu_top_route_convergence.rst`). Its detailed route ran with no
+pass cap and cleared pin access in the spine, falling from 17,828
+violations after its first pass to 322 after its sixth (top run 9: 22,950
+and 3,007 after three passes). The last 322 all lay along the partitions'
+pin edges, where the top's M5 straps ended beside the partitions' M5
+pins, and the route stood still there and was stopped, so top run 10 has
+no ECO, GDS or sign-off run. Top run 11 keeps the straps and rows clear of
+those edges, pads scan flip-flops and drops `AO221x1`, and reached
+TOP_RUN_11_STAGE in this pass. The last whole sign-off run of the top is
+top run 9's, which failed on `slack`, `electrical`, `routing`, `drc` and
+`lvs`, and those misses stay open in `signoff/pending`. Figures below are
+sign-off's unless named otherwise.
 
-The RTL is frozen at commit 134538a (plan, RTL freeze) and has not
-changed since. The bench has, most recently to hold assertions off until
-the first core reset ends (commit 357f1cd). A clean checkout of commit 29495b9 passed `make ci` with
-an empty HOME in 16 minutes (9 passed, 0 failed), coverage included.
+The RTL was frozen at commit 134538a and changed once after the freeze, in
+`rtl/ccu_front.sv` only: the staging buffer's hit select register drove the
+whole 120-bit read mux through three buffers, and top run 9 missed setup at
+SS by 51.3 ps on that path. The hit select now has one copy for the control
+logic and one for each record field group (review table R22). The bench,
+mutants and a sequential equivalence proof against the frozen RTL
+(`make -C tests front_equivalence`) pass on the change. The bench also
+changed: the four-bank run now powers the north row up in the wrong order,
+and a bench on the partition's ports checks its response outputs. A clean
+checkout of commit fd0c71d passed `.ci/run` with an empty HOME in 16
+minutes (11 checks passed, 0 failed), coverage and mutants included. Later
+commits change the own flat-timing check, documents and run records, which
+pass the document check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` -0.051 ns (552 endpoints), flat with the partitions -0.051 ns | bank run 11 (signoff `slack`), top run 9 (signoff `slack`, `make flat-timing`) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.011 ns at FF (141 endpoints) and -0.004 ns at TT, flat -0.011 ns at FF | bank run 11 (signoff `slack`), top run 9 (signoff `slack`, `make flat-timing`) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` signoff `clocks` passes, own check 67.9 ps at SS and 60.2 ps at TT | bank run 11, top run 9 (signoff `clocks`, `make clock-slew`) |
-| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 11 (signoff `ir`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` -0.051 ns (552 endpoints), flat with the partitions -0.051 ns; top run 10 +0.001 ns on the global routes (estimate) | bank run 12 (signoff `slack`), top run 9 (signoff `slack`, `make flat-timing`), top run 10 (flow report) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.011 ns at FF (141 endpoints) and -0.004 ns at TT, flat -0.011 ns at FF; top run 10 -0.014 ns at FF on the global routes (estimate) | bank run 12 (signoff `slack`), top run 9 (signoff `slack`, `make flat-timing`), top run 10 (flow report) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` signoff `clocks` passes, own check 67.9 ps at SS and 60.2 ps at TT | bank run 12, top run 9 (signoff `clocks`, `make clock-slew`) |
+| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
 | Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.51%, `VDD_SW` 1.29%, `VSS` 1.10%, `VDD` at the four-bank peak 1.63% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 9, routed (`make ir-final-top`, signoff `ir`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 3,007 router violations after three passes, signoff `routing` 4 of 29 items, `drc` 378 markers of 11 rules | bank run 11 (signoff `routing`, `drc`), top run 9 (signoff) |
-| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence and RTL proof pass, LVS finds every port label and no open, and 64 shorts at the router's violations | bank run 11, top run 9 (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 11, top run 9 (signoff `gatesim`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 2.05%, `VDD_SW` 1.78%, `VSS` 1.57%, `VDD` at the four-bank peak 2.37% (estimates, SRAMs at their stated 3 mW) | top run 9 with bank run 12 (`make ir-maps`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 3,007 router violations after three passes, signoff `routing` 4 of 29 items, `drc` 378 markers of 11 rules; top run 10 1,830 router violations after three passes, route not ended | bank run 12 (signoff `routing`, `drc`), top run 9 (signoff), top run 10 (router) |
+| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence and RTL proof pass, LVS finds every port label and no open, and 64 shorts at the router's violations | bank run 12, top run 9 (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 9 (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
 | SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 4.45% of routed cells, 19.5% with the partitions | bank run 9, top run 9 (`make level-metrics`) |
@@ -57,11 +70,11 @@ an empty HOME in 16 minutes (9 passed, 0 failed), coverage included.
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
 | Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 9 with the routed partitions of bank run 9) | `make scan-flush-full` |
 | No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 9) | `make reset-xsim-bank`, `make reset-xsim-top` |
-| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 5,965 cycles of four-bank traffic, 20,517 state elements read (routed top of top run 9) | `make clamp-xsim` |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,517 always-on state elements read every cycle (routed top of top run 9, partitions of bank run 9) | `make clamp-xsim` |
 | Placed cells | about 194,000 planned | 144,862 (8 x 12,026 routed partitions + 48,654 in the routed top), at `STAGE_ENTRIES` 20 | bank run 9, top run 9 (`make level-metrics`) |
 | SRAMs | 32 | 32 | |
-| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 19 of 20, `ccu_bank` 28 of 30 and 19 of 20 | signoff `mutants` |
-| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.36% of lines, 96.73% of branches; bank 100% and 98.41% | signoff `coverage` |
+| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 19 of 20 (changed RTL), `ccu_bank` 28 of 30 and 20 of 20 (with the partition bench) | signoff `mutants` |
+| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | signoff `coverage` |
 
 The planned 194,000 cells assumed about 22,000 cells a partition and 18,000
 in the top. The RTL maps to about 9,600 placed cells a partition (12,000
@@ -75,74 +88,87 @@ the planned total.
 - Specification, interface, integration notes and review table.
 - Two Murphi models of the update ordering (`make model`), both passing, with
   eleven planted faults each found.
-- Full-size RTL of both levels, frozen at 134538a.
+- Full-size RTL of both levels, frozen at 134538a and changed since only in
+  the staging buffer's hit select (R22), with its equivalence proof.
 - Self-checking testbench with twelve runs against a reference model, passing
-  at both levels and on both netlists of the partition; mutants and coverage
-  in CI; a two-node ring test.
+  at both levels and on both netlists of each level; mutants and coverage
+  in CI; a two-node ring test; a bench on the partition's own ports; the
+  wrong power-up order of the north row as a bench case.
 - Constraints for every mode of both levels, with a reason above every
-  exception; early sign-off of both levels in CI.
-- `ccu_bank` to GDS with its hand-off views (LEF, Liberty at SS, TT and FF,
-  each written in a session of its own from an SDC without a driving cell,
-  netlist, SPEF), and SIGNOFF PASS in both modes at every corner.
-- `ccu_bank` clock slew: each SRAM clock has a `BUFx8` placed above its
-  macro's halo (bank run 11), 57.9 ps at SS against 88.0 ps, with the
-  partition's worst `VDD` drop down from 0.270% to 0.135% (record
-  `runs/bank_07_sram_clock.rst`).
-- `ccu_top` to GDS with the partitions' GDS merged (top run 9): a clock
-  tree that balances the register branches to the partitions' insertion
-  delay with the partitions' clock pins on a trunk of their own, global
-  routing without overflow, three detailed-route passes, fill, extraction
-  and stream-out, and its whole `signoff run` in `eight_bank`, `four_bank`
-  and `scan_shift` at SS, TT and FF (records `runs/ccu_top_balance.rst`,
-  `runs/ccu_top_signoff.rst`). Against top run 8, hold buffers fell from
-  10,648 to 7,181, the clock slew at SS from 110.1 to 67.9 ps, and hold at
-  FF from -18.5 to -10.9 ps.
-- Gate-level simulation of the top passes 24 of 24, and the supply pins
-  and port labels of the top pass LVS.
-- `make signoff`: both levels to GDS, the sign-off command at each level, and
-  the project's own checks (scan flush of every chain, four-state reset
-  simulation of both levels, clamp simulation, flat timing across the
-  hierarchy, level metrics, clock slew at every tree pin, and static IR at
-  the four-bank peak). Each of these was seen to fail on a bad input in
-  `tests/cases/`, and each ran on the routed top of top run 9. `make
-  signoff` has not run from end to end in one call; its steps were run one
-  by one on bank runs 9 and 11 and top run 9.
+  exception; early sign-off of both levels in CI; the UPF read by OpenROAD
+  in CI, with the clamps stated as the isolation of the switched outputs.
+- `ccu_bank` to GDS with its hand-off views, an ECO stage that judges hold at
+  SS, TT and FF on the extracted layout, and SIGNOFF PASS in both modes at
+  every corner (bank run 12).
+- Partition views characterized at the top's pin transitions: the credit
+  path that flat timing found 9 ps worse than the views is now within 1 ps
+  (record `runs/ccu_top_views_flat.rst`).
+- The top's port pins are placed clear of the supply straps by the pin
+  script, which fails on a pin within a strap's spacing; the route stage no
+  longer cuts straps.
+- Clamp simulation through a whole power cycle of the north row (eight-bank
+  traffic, power-down, four-bank traffic, power-up, eight-bank traffic),
+  with no unknown at an always-on flip-flop or port in 13,031 cycles (record
+  `runs/ccu_top_clamp_modes.rst`).
+- Static drop of both rails summed over the two levels, with maps, within
+  3% at 1.25 times the peak on top run 9 and bank run 12 (record
+  `runs/ccu_top_ir_rails.rst`, estimates).
+- The own flat-timing check fails on an output port with logic and no
+  timed path in the functional modes (seen to fail on constraints that take
+  the egress budgets from a register whose clock the clamps stop). An input
+  whose budget refers to a stopped clock shows no path at all, and the
+  check does not see it.
+- `make views` builds the integration views of `ccu_top` from the routed
+  databases, and `make views-readback` reads each back and compares it
+  (developed on top run 9).
+- `make signoff` runs both levels to GDS, the sign-off command at each level
+  and the project's own checks in one call, with the partition's sign-off
+  beside the top's flow, and records each stage's wall time. Each own check
+was seen to fail on a bad input in `tests/cases/`. `make signoff` has not
+run from end to end in one call, because no top route has ended clean yet
+(stage times of top run 10: placement 12 min, clock tree 25 min, global
+route and repair 10 min, detailed route 2 h 15 min to its sixth pass).
 
 ### Open
 
-- `ccu_top` fails sign-off (top run 9), each miss listed in
-  `signoff/pending`: setup -51.3 ps at SS (552 endpoints) on the staging
-  buffer's hit select, and hold -10.9 ps at FF (`slack`), 29 pins over the
-  slew limit (`electrical`), 3,007 router violations (`routing`), 64 shorts
-  at them (`lvs`) and 378 deck markers (`drc`). No ECO stage has run. The
-  next pass builds the top on bank run 11's views and closes the rest by an
-  ECO stage on the routed database, with more router passes.
-- Clock slew at the top: 67.9 ps at SS and 60.2 ps at TT against 60 ps
-  (top run 9), at a leaf of the register tree and at a collector queue's
-  gated branch.
-- The top's port pins are placed before its grid, and on M6 at both edges
-  some lie within the spacing of a supply strap. The global route stage
-  clears the strap ends and pin shapes there, but the router's wire from
-  the pin still runs beside the strap (four `drc` markers at the west
-  edge). The pin placement has to keep clear of the straps.
-- The detailed route of the top takes about 2 h 20 min on 12 threads for
-  three passes and stops there.
-- Hold in the partition has 0.8 ps to spare at FF (bank run 11), and flat
-  timing at the top reads -10.9 ps of hold at FF on a shift path of the top.
-- The clamp simulation gives every register without reset a random value
-  in mid-reset, so that an unknown can come only from the unpowered
-  partitions; it covers the four-bank state after reset, not a power-down
-  from eight-bank operation.
-- Not every counterexample of the models is replayed by the bench: the fourbank
-  run follows the correct power-up order only, so "reset released before clamps
-  off" is covered by the message model alone.
-- Surviving mutants: at the partition, a stray SRAM write on the record being
-  read, correction of record bit 7, which injection never flips, and the
-  response register loading while idle; at the top, one control mutant in
-  `ccu_bank_init` (`rst_n` stuck at 1 in the init write of `u_bank_7`).
+- `ccu_top` is not signed off, and no top has been routed clean. Top run
+  10's route stood still at 322 violations along the partitions' pin edges
+  after about 2 h 15 min on 12 threads. Top run 11 carries the fix and is
+  to be judged at its first detailed-route passes.
+- The last sign-off figures of the top are top run 9's: setup -51.3 ps at
+  SS (518 endpoints on the hit select, which the RTL change addresses, and
+  34 on the stall path from `u_bank_4/req_credit`), hold -10.9 ps at FF,
+  29 pins over the slew limit, 3,007 router violations, 64 LVS shorts and
+  378 deck markers. Each stands in `signoff/pending`.
+- Clock slew at the top: 67.9 ps at SS on top run 9. Top run 10 sizes the
+  clock drivers at the tree (47.4 ps at SS on the placement estimate, 64.3
+  ps on the global routes), and its routed slew is not measured yet.
+- The ECO stage of the top is written and was tried on top run 9's routed
+  database, where its detailed route took a whole first pass over the top
+  and was stopped. It has not completed on any run, and an ECO that adds
+  cells costs at least one whole detailed-route pass at the top.
+- Hold at the partition outputs: `write_timing_model` gives one
+  clock-to-output arc from the late path, so the views read hold at those
+  outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
+  The top's hold there is judged by flat timing.
+- In `scan_shift`, the own flat-timing check reports and does not judge
+  ports with logic and no timed path (19 shift inputs on top run 9),
+  because OpenSTA passes no clock through a clock gate held in test mode.
+  Sign-off times those paths.
+- Surviving mutants that no test at the ports can catch: at the partition,
+  a stray SRAM write on the record being read (the record's own write
+  overwrites it first) and correction of record bit 7 (injection cannot
+  flip it); at the top, `rst_n` stuck at 1 in the init write of `u_bank_7`
+  (the write repeats the first word of its initialization). Reasons in
+  `runs/bench_tests_mutants.rst`.
+- The top's own cells are loaded at a stated activity of 0.1 in the
+  project's IR check, not at the workload's, and the IR figures rest on the
+  SRAMs' stated 3 mW (estimates).
+- The hand-off views and `signoff run --release` have not been built or
+  tried on a signed-off top, so release 1.0 is not made.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
-  and 18,000 and the measured 9,600 and 38,700 synthesized. The size check
+  and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
   bounds synthesized cells at 1.5 times the planned figure, and both levels
   are within it.
 
@@ -169,7 +195,9 @@ SIGNOFF PASS and every own check passes. Other targets: `make bench`,
 `make gds-bank`, `make gds-top`, `make views-top` (the partition's hand-off
 views), `make views` (the integration views of `ccu_top`, from the routed
 databases), `make views-readback` (each view read back and compared with
-the databases), `make scan-flush-full`, `make reset-xsim-top`, `make clamp-xsim`,
+the databases), `make ir-maps` (both rails' drop over both levels, with
+maps), `make upf-read`, `make route-map-top` (the router's violations by
+place, layer and master), `make scan-flush-full`, `make reset-xsim-top`, `make clamp-xsim`,
 `make flat-timing`, `make level-metrics`, `make clock-slew`,
 `make ir-final-top`, `make model`, and for each own check a `-bad` target that
 runs it on its bad input. Build output goes to `build/`, and every stage is
