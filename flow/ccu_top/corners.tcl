@@ -82,9 +82,11 @@ proc clock_driver {iterm} {
 
 # clock drivers sized up one step a round while their loads see more than target_ps at SS
 proc size_clock_drivers {target_ps refresh} {
-  set steps_by_family {
-    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  # the port buffers that repair puts on the clock inputs are sized too, in any flavour
+  set steps_by_family {}
+  foreach flavour {L R SL} {
+    lappend steps_by_family [lmap drive {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $drive _ASAP7_75t_ $flavour}]
+    lappend steps_by_family [lmap drive {1 2 3 4 5} {string cat ICGx $drive _ASAP7_75t_ $flavour}]
   }
   set scenes [list [sta::find_scene slow]]
   for {set round 1} {$round <= 4} {incr round} {
