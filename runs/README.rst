@@ -42,6 +42,7 @@ top 9    GDS, whole sign-off run (FAIL)                    -0.051  -9.734  -0.01
 bank 12  GDS (ECO stage, no change), SIGNOFF PASS          0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_route_convergence.rst`_
 top 10a  scan stage; placer diverged (GPL-0305)            --      --      --      --        --   die 431.9 x 228.4              `ccu_top_route_convergence.rst`_
 top 10   detailed route, stopped in its seventh pass       0.001   0.000   -0.014  0         322  8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
+top 11   global route; first detailed-route pass tried     0.011   0.000   -0.008  0         --   7,962, die 431.9 x 230.6       `ccu_top_route_convergence.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 12 and top run 10 are the current state. Bank run 12 is bank
@@ -53,7 +54,10 @@ and the cell area after the clock tree. Its detailed route fell to 322
 violations in six passes, all along the partitions' pin edges, and stood
 still there (pass table and maps in its record).
 Top run 10a was the same build stopped in the scan stage, where the placer
-diverged on its own bin grid. Before them, bank run 11 and top run 9 were
+diverged on its own bin grid. Top run 11 keeps the straps clear of the
+pin edges; its row gives the figures after repair on the global routes,
+and its first detailed-route pass, tried alone, left 17,293 violations,
+only 110 of them at the pin edges. Before them, bank run 11 and top run 9 were
 the current state. The partition views against flat timing are
 compared in `ccu_top_views_flat.rst`_, the clamp simulation through a power
 cycle of the north row is `ccu_top_clamp_modes.rst`_, the static drop of

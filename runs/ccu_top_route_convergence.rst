@@ -148,13 +148,64 @@ access that cost it four passes:
 * Scan flip-flops get two free sites on each side in legalization.
 * ``AO221x1`` is kept out of synthesis and repair.
 
+Top run 11
+----------
+
+Top run 11 is the flow with those fixes, on bank run 12's views. Its
+outline is 431.892 by 230.580 um (99,585 um2), with a spine of 196 rows
+and five bump rows. The port pins again kept clear of 36 strap bands. The
+placement stage first stopped on the pin constraints (ODB-0239), because
+it took the spine's edges from the rows, which now stand 1.62 um inside
+the partitions, so every pin got a second region. It now takes them from
+the partitions, as the floorplan does.
+
+=============================================  ==============  ==============
+Figure                                         Top run 10      Top run 11
+=============================================  ==============  ==============
+setup at SS after placement (ideal clocks)     +23.9 ps        -156.8 ps
+global route demand at placement, M2 to M7     818,027         955,850
+cells after the clock tree                     50,091          49,200
+hold buffers at the tree                       8,749           7,996
+clock slew at SS after the tree (estimate)     47.4 ps         64.6 ps
+setup at SS after global route repair          +1.2 ps         +10.7 ps
+hold at FF after global route repair           -14.0 ps        -8.4 ps
+clock slew at SS on the global routes          64.3 ps         73.7 ps
+=============================================  ==============  ==============
+
+Setup after placement fell by 180 ps, and the routing demand rose by 17%,
+because the padded scan flip-flops spread the register files and
+``AO221x1`` gave way to longer logic. Repair at the tree and on the global
+routes recovered setup. The worst clock slew after the tree was at the
+input of the partitions' trunk root, driven by the ``BUFx4f`` that
+placement repair had put on the clock port's net, which the sizing steps
+did not know. They now step through every buffer drive and flavour, which
+changes the clock tree stage, so top run 11's tree and global route are
+built again in the next pass.
+
+Its detailed route was tried for its first pass only, on 14 threads, from
+the global route above::
+
+    [INFO DRT-0199]   Number of violations = 17293.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0   1153     43    303      9    553     38    107     35    228
+    eolKeepOut           0   4026      0    427      0    722      0     87      0      6
+
+The first pass took 26 min 38 s and left 17,293 violations, about as
+many as top run 10's 17,828, since most are pin access that later passes
+clear. Along the partitions' pin edges it left 110, 2 of them against a
+supply shape, where top run 10 still had 425 (268 against a supply shape)
+after its second pass. M5 shorts fell from 284 to 107 and M6 shorts from
+517 to 228. The band at the pin edges therefore removes the class of
+violations that the router could not clear. The whole route of top run 11
+is the next step.
+
 Not done in this pass
 ---------------------
 
 Top run 10's detailed route was stopped once it stood still at the pin
 edges, so its ECO stage, finish, GDS and sign-off did not run, and its
-routed clock slew and timing are unknown. Top run 11, with the fixes
-above, was built to its global route in this pass. The ECO stage was tried once on top run 9's routed
+routed clock slew and timing are unknown. Top run 11 was built to its
+global route, and its detailed route was tried for one pass only. The ECO stage was tried once on top run 9's routed
 database (4 threads): on the extracted layout it found what sign-off had
 found (setup -51.3 ps at SS, hold -10.9 ps at FF and -0.6 ps at TT,
 clock slew 67.9 ps), sized 13 clock drivers to bring the slew to 58.4 ps,

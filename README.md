@@ -33,7 +33,9 @@ pin edges, where the top's M5 straps ended beside the partitions' M5
 pins, and the route stood still there and was stopped, so top run 10 has
 no ECO, GDS or sign-off run. Top run 11 keeps the straps and rows clear of
 those edges, pads scan flip-flops and drops `AO221x1`, and reached
-TOP_RUN_11_STAGE in this pass. The last whole sign-off run of the top is
+its global route in this pass (setup +10.7 ps at SS and hold -8.4 ps at FF
+after repair). Its first detailed-route pass, tried alone, left 110
+violations at the pin edges against top run 10's 425. The last whole sign-off run of the top is
 top run 9's, which failed on `slack`, `electrical`, `routing`, `drc` and
 `lvs`, and those misses stay open in `signoff/pending`. Figures below are
 sign-off's unless named otherwise.
@@ -133,8 +135,11 @@ route and repair 10 min, detailed route 2 h 15 min to its sixth pass).
 
 - `ccu_top` is not signed off, and no top has been routed clean. Top run
   10's route stood still at 322 violations along the partitions' pin edges
-  after about 2 h 15 min on 12 threads. Top run 11 carries the fix and is
-  to be judged at its first detailed-route passes.
+  after about 2 h 15 min on 12 threads. Top run 11 carries the fix, and
+  its first pass left 110 violations at the pin edges (2 against a supply
+  shape). Its whole route is the next step, after its clock tree and global
+  route are built again with the wider clock sizing steps (its trunk input
+  read 73.7 ps at SS on the global routes).
 - The last sign-off figures of the top are top run 9's: setup -51.3 ps at
   SS (518 endpoints on the hit select, which the RTL change addresses, and
   34 on the stall path from `u_bank_4/req_credit`), hold -10.9 ps at FF,
