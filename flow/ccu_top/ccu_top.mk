@@ -87,7 +87,7 @@ place-top: scan-top
 TOP_CORNER_TCL := flow/common/checks.tcl flow/common/netlist_report.tcl flow/ccu_bank/corners.tcl flow/ccu_top/corners.tcl
 
 cts-top: place-top
-	$(STAGE) $(TOP)/6_cts.odb $(TOP)/5_place.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_FF.lib $(TOP_CORNER_TCL) flow/ccu_top/cts.tcl -- \
+	$(STAGE) $(TOP)/6_cts.odb $(TOP)/5_place.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_FF.lib $(TOP_CORNER_TCL) flow/ccu_top/clock_split.tcl flow/ccu_top/cts.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/6_cts.odb \
 	  $(OPENROAD) -log $(TOP)/logs/6_cts.log flow/ccu_top/cts.tcl
 
@@ -107,7 +107,7 @@ route-top: route-grt-top
 # ECO on the routed top: clock driver sizing, slew, hold at three corners and setup on the extracted
 # layout, routed again where cells changed
 eco-top: route-top
-	$(STAGE) $(TOP)/7_2_eco.odb $(TOP)/7_route.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_TT.lib $(TOP_CORNER_TCL) flow/ccu_top/eco.tcl -- \
+	$(STAGE) $(TOP)/7_2_eco.odb $(TOP)/7_route.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_TT.lib $(TOP_CORNER_TCL) flow/ccu_top/clock_split.tcl flow/ccu_top/eco.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/7_route.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_2_eco.odb \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_2_eco.log flow/ccu_top/eco.tcl
 

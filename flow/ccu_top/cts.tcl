@@ -2,6 +2,7 @@ source flow/common/checks.tcl
 source flow/common/netlist_report.tcl
 source flow/ccu_bank/corners.tcl
 source flow/ccu_top/corners.tcl
+source flow/ccu_top/clock_split.tcl
 
 load_top_corners $::env(TOP_START) $::env(TOP_SDC)
 check_top_constraints
@@ -151,8 +152,11 @@ estimate_parasitics -placement
 # clock drivers sized to the slew limit at SS
 # The routed tree read about 10 ps more slew than this estimate (top run 9: 58.0 ps after the tree,
 # 67.9 ps on the extracted layout), so drivers are sized for 45 ps here, before the branches are
-# balanced. Collector queue gates of ICGx1 drove their branch at 59 ps even at FF.
-size_clock_drivers 45.0 {estimate_parasitics -placement}
+# balanced. Collector queue gates of ICGx1 drove their branch at 59 ps even at FF. Without
+# sta::find_delays each round read the slews of the round before, and top run 11 took 14 drivers up
+# three steps to BUFx24 on them.
+size_clock_drivers 45.0 {estimate_parasitics -placement; sta::find_delays}
+split_clock_nets 45.0 {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

@@ -2,6 +2,7 @@ source flow/common/checks.tcl
 source flow/common/netlist_report.tcl
 source flow/ccu_bank/corners.tcl
 source flow/ccu_top/corners.tcl
+source flow/ccu_top/clock_split.tcl
 
 # three corners, so that hold is repaired at TT as well as at FF
 source $::env(TOP_PLATFORM_DIR)/liberty_suppressions.tcl
@@ -67,14 +68,16 @@ if {$clean} {
 }
 
 # repairs on the extracted parasitics
-# Clock drivers are sized where the routed tree is over 57 ps at SS. Hold is repaired at every corner
-# with setup checked, and scan_enable is left free so that shift paths are repaired too.
+# Clock drivers are sized, and split where sizing ends, while the routed tree is over 57 ps at SS.
+# Split nets have no parasitics until they are extracted again. Hold is repaired at every corner with
+# setup checked, and scan_enable is left free so that shift paths are repaired too.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-size_clock_drivers 57.0 {}
+size_clock_drivers 57.0 {sta::find_delays}
+split_clock_nets 57.0 {}
 repair_design
 set test_enable [get_ports scan_enable]
 unset_case_analysis $test_enable
