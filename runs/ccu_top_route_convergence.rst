@@ -199,6 +199,40 @@ after its second pass. M5 shorts fell from 284 to 107 and M6 shorts from
 violations that the router could not clear. The whole route of top run 11
 is the next step.
 
+Whole route of top run 11
+-------------------------
+
+The clock tree and global route of top run 11 were built again with the
+wider sizing steps (setup +20.0 ps at SS and hold +7.1 ps at FF after the
+tree, +5.5 ps and -16.7 ps after repair on the global routes), and the
+detailed route then ran to the router's own end on 12 threads. For the
+first two passes a clock tree trial on two threads shared the machine.
+
+==========  ===================  ===================  ============
+Pass        Top run 10           Top run 11           Run 11 time
+==========  ===================  ===================  ============
+0           17,828               16,628               32 min 52 s
+1           2,539                2,156                52 min 12 s
+2           1,830                1,222                25 min 45 s
+3           374                  15                   13 min 10 s
+4           328                  2                    4 min 52 s
+5           322                  2                    under 1 s
+6           stopped              0                    2 min 49 s
+==========  ===================  ===================  ============
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 22:42:59, elapsed time = 02:11:46, memory = 17148.54 (MB), peak = 21324.09 (MB)
+
+The whole detailed route took 2 h 12 min and ended with no violation. After
+the second pass the markers were spread over the spine, none in the band
+at the pin edges, and the third pass cleared all but 15, of which 5 were
+clock wires beside a rail and 4 an end-of-line keep-out between two
+signal nets:
+
+.. image:: ccu_top_route_violations_11_pass1.png
+
 Not done in this pass
 ---------------------
 

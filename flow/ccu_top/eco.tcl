@@ -85,12 +85,13 @@ repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 repair_timing -setup -repair_tns 100 -setup_margin 5
 set_case_analysis 0 $test_enable
 
-# Only new and resized cells move: every other placed cell is locked while they are legalized.
+# Only new, resized and moved cells move: every other placed cell is locked while they are legalized.
+# A split clock driver keeps its master but stands at the middle of its remaining loads.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
-  if {[lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
