@@ -233,19 +233,46 @@ signal nets:
 
 .. image:: ccu_top_route_violations_11_pass1.png
 
-Not done in this pass
----------------------
+ECO stage on top run 11
+-----------------------
 
-Top run 10's detailed route was stopped once it stood still at the pin
-edges, so its ECO stage, finish, GDS and sign-off did not run, and its
-routed clock slew and timing are unknown. Top run 11 was built to its
-global route, and its detailed route was tried for one pass only. The ECO stage was tried once on top run 9's routed
-database (4 threads): on the extracted layout it found what sign-off had
-found (setup -51.3 ps at SS, hold -10.9 ps at FF and -0.6 ps at TT,
-clock slew 67.9 ps), sized 13 clock drivers to bring the slew to 58.4 ps,
-inserted 269 hold buffers and resized 40 cells, and marked 655 nets for
-routing again. Its detailed route then ran its first pass over the whole
-top, as the main route does, and was stopped after about 40 minutes. At
-the top, an ECO that adds cells therefore costs at least one whole
-detailed-route pass. The stage keeps the routed database unchanged when
-timing, clock slew and the electrical limits are already met.
+On the extracted routed layout of top run 11 the ECO stage read::
+
+    eco_routed slow: WNS 18.5 ps, TNS 0.0 ps, hold -10.3 ps, clock slew 76.4 ps at clkbuf_leaf_61_clk_regs/A (16521 pins)
+    eco_routed fast: WNS 286.9 ps, TNS 0.0 ps, hold -21.9 ps, clock slew 75.0 ps at clkbuf_leaf_61_clk_regs/A (16521 pins)
+    eco_routed typical: hold -17.9 ps
+
+Hold was missed at every corner, although repair on the global routes had
+left -16.7 ps at FF: that repair runs before the last global route, and
+the new routes moved hold again. The clock slew came from the overloaded
+``BUFx24`` net described in the record of the clock slew. The stage split
+the two drivers at their largest size, sized three clock drivers, mended
+33 slew misses, inserted 617 hold buffers for 531 endpoints and found no
+setup miss. Its first run stopped in legalization (DPL-0033) on the two
+split drivers, which kept their master and were locked at their new
+places; the stage now locks a cell only if its master and place are both
+unchanged. Its second run marked 631 new or changed cells and 1,243 nets
+for routing again, and its detailed route ran for about 45 minutes on 12
+threads, reported broken connectivity on about 3,500 nets, most of them
+untouched (``Error: checkConnectivity break, net _00000_``), and ended in
+a segmentation fault. No ECO result exists for top run 11.
+
+The finish stage and GDS were then run on the routed database as it
+stood, by copying ``7_route.odb`` to ``7_2_eco.odb`` by hand and running
+``make gds-top -o eco-top``. Its own report on the extracted layout::
+
+    final slow: WNS 18.5 ps, TNS 0.0 ps, hold -10.3 ps, clock slew 76.4 ps at clkbuf_leaf_61_clk_regs/A (16521 pins)
+    final fast: WNS 295.8 ps, TNS 0.0 ps, hold -22.4 ps, clock slew 68.7 ps at clkbuf_leaf_61_clk_regs/A (16521 pins)
+
+The sign-off run on that GDS is recorded in the top's sign-off record.
+
+Open items
+----------
+
+* The ECO stage at the top has not completed on any run. A routed top
+  that adds hundreds of cells breaks the router's incremental mode here,
+  so the next top run repairs hold after its last global route, with the
+  margin that the route took away (about 6 ps at FF in top run 11), and
+  keeps the ECO stage for a few cells.
+* The clock tree built to 45 ps with the fixed sizing (record of the
+  clock slew) has not been routed.

@@ -27,7 +27,7 @@ TOP_ENV := TOP_PLATFORM_DIR=$(TOP_PLATFORM) TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
   TOP_BANK_POWER=$(TOP_VIEWS)/ccu_bank_power_SS.rpt
 
 .PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top eco-top gds-top route-map-top pins-top-bad ir-top ir-final-top ir-final-top-bad \
-  picture-top early-top clean-top
+  picture-top image-top early-top clean-top
 
 # partition views, one session a corner, from the bank's SDC less its driving cell
 # CI builds them from the placed partition with BANK_SPEF empty, as estimates.
@@ -144,6 +144,11 @@ ir-final-top:
 picture-top: place-top
 	TOP_START=$(TOP)/5_place.odb TOP_BUMPS=flow/ccu_top/bumps.csv TOP_IMAGE=$(TOP)/5_place.png \
 	  $(OPENROAD) -log $(TOP)/logs/picture.log flow/ccu_top/picture.tcl
+
+# layout picture of the routed top, as committed under runs/
+image-top:
+	IMAGE_DB=$(TOP)/8_final.odb IMAGE_FILE=$(TOP)/ccu_top_routed.png IMAGE_WIDTH=1400 \
+	  $(OPENROAD) -log $(TOP)/logs/image.log flow/ccu_top/image.tcl
 
 # constraints and taps of the placed top
 early-top: place-top
