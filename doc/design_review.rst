@@ -210,9 +210,10 @@ Second review
      - signoff ``slack`` and ``electrical``, clock slew check script
        (``make clock-slew``) at every corner and mode on the routed layout
      - built: the check runs in ``make signoff``, the partition passes at
-       every corner (57.9 ps at SS, bank run 12), and the top's tree sizes
-       its drivers for 45 ps at SS. The top failed at 67.9 ps at SS on top
-       run 9, and top run 10 was not routed to the end.
+       every corner (57.9 ps at SS, bank run 12). The top fails at 76.4 ps
+       at SS on top run 11b, on one leaf net that the sizing rounds could
+       not mend; the tree stage now splits such nets (trial at 45.0 ps after
+       the tree, not yet routed).
 
 Later changes
 -------------
@@ -286,8 +287,6 @@ of top run 9 and changes the staging front's RTL after its freeze.
        the assertion removed), front equivalence proof against the frozen RTL
        at 12 and 20 entries with its bad case, signoff ``slack`` of the next
        top run
-     - fixed in RTL, equivalence and bench pass. Timing is to be confirmed by
-       the next top run. The 34 endpoints at eight-bank SS from
-       ``u_bank_4/req_credit`` through the stall into the skid buffer (worst
-       -31.7 ps) are not on this path, and this change does not address
-       them.
+     - fixed in RTL, equivalence and bench pass. Top run 11b meets setup at
+       SS in every mode in signoff ``slack``, and flat with the partitions at
+       +18.5 ps, the stall path from ``u_bank_4/req_credit`` included.

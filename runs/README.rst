@@ -43,9 +43,16 @@ bank 12  GDS (ECO stage, no change), SIGNOFF PASS          0.181   0.000   0.001
 top 10a  scan stage; placer diverged (GPL-0305)            --      --      --      --        --   die 431.9 x 228.4              `ccu_top_route_convergence.rst`_
 top 10   detailed route, stopped in its seventh pass       0.001   0.000   -0.014  0         322  8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
 top 11   global route; first detailed-route pass tried     0.011   0.000   -0.008  0         --   7,962, die 431.9 x 230.6       `ccu_top_route_convergence.rst`_
+top 11b  GDS (ECO crashed), whole sign-off run (FAIL)      0.018   0.000   -0.013  0         0    8,022, die 431.9 x 230.6       `ccu_top_signoff_11.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 12 and top run 10 are the current state. Bank run 12 is bank
+Bank run 12 and top run 11b are the current state. Top run 11b is top
+run 11 with its clock tree and global route built again, routed clean in
+seven detailed-route passes, and taken to GDS without its ECO stage, which
+crashed in its detailed route. Its row gives sign-off's figures (setup at
+SS, hold at FF, no router violation, the kit's deck clean) from the whole
+sign-off run in `ccu_top_signoff_11.rst`_, and the routed standard-cell
+area. Before it, bank run 12 and top run 10 were the current state. Bank run 12 is bank
 run 11 passed through the new ECO stage, which found hold met at every
 corner and changed nothing, and it passed a whole sign-off run again. Top
 run 10 is built on bank run 12's views and the changed RTL. Its row gives
@@ -100,3 +107,4 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_clamp_modes.rst: ccu_top_clamp_modes.rst
 .. _ccu_top_ir_rails.rst: ccu_top_ir_rails.rst
 .. _bench_tests_mutants.rst: bench_tests_mutants.rst
+.. _ccu_top_signoff_11.rst: ccu_top_signoff_11.rst

@@ -11,7 +11,7 @@ on four banks. Configuration and counters sit on an 8-bit register ring in
 `ring_clk`. The implementation is ASAP7, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![ccu_top routed, top run 9: the spine between the two rows of partitions](runs/ccu_top_routed_9.png)
+![ccu_top routed, top run 11b: the spine between the two rows of partitions](runs/ccu_top_routed_11.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), integration notes (`doc/integration.rst`) and
@@ -20,25 +20,22 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 ## Status
 
 The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
-(the flow at commit e8de354, whose new ECO stage found hold met at every
-corner and left the database byte for byte that of bank run 11; figures in
-`runs/signoff.csv`). `ccu_top` run 10 is the first top built on the current
-partition's views and on the changed RTL, with a taller spine, pins clear of
-the straps, clock drivers sized at the tree, and an ECO stage after routing
-(record `runs/ccu_top_route_convergence.rst`). Its detailed route ran with no
-pass cap and cleared pin access in the spine, falling from 17,828
-violations after its first pass to 322 after its sixth (top run 9: 22,950
-and 3,007 after three passes). The last 322 all lay along the partitions'
-pin edges, where the top's M5 straps ended beside the partitions' M5
-pins, and the route stood still there and was stopped, so top run 10 has
-no ECO, GDS or sign-off run. Top run 11 keeps the straps and rows clear of
-those edges, pads scan flip-flops and drops `AO221x1`, and reached
-its global route in this pass (setup +10.7 ps at SS and hold -8.4 ps at FF
-after repair). Its first detailed-route pass, tried alone, left 110
-violations at the pin edges against top run 10's 425. The last whole sign-off run of the top is
-top run 9's, which failed on `slack`, `electrical`, `routing`, `drc` and
-`lvs`, and those misses stay open in `signoff/pending`. Figures below are
-sign-off's unless named otherwise.
+(the flow at commit e8de354; figures in `runs/signoff.csv`), and
+`signoff run --release` on the same build also gives SIGNOFF PASS (29
+checks, 15 minutes on 4 cores). `ccu_top` run 11 is the first top routed
+clean: its detailed route ran to the router's own end in seven passes and
+2 h 12 min on 12 threads and left no violation (record
+`runs/ccu_top_route_convergence.rst`). It is built on bank run 12's views
+and the changed RTL, with the rows and straps kept clear of the partitions'
+pin edges, padded scan flip-flops and no `AO221x1`. Its ECO stage
+crashed in its detailed route (a segmentation fault after connectivity
+errors on untouched nets), so its finish stage, GDS and sign-off ran on
+the routed database as it stood. The whole sign-off run of top run 11
+(flow at commit 08a5857 to routing) is recorded in
+`runs/ccu_top_signoff_11.rst`. Setup now passes at SS, flat with the
+partitions too (+18.5 ps), and the misses left are hold at FF and TT, the
+clock slew of one overloaded leaf net, and the items listed under Open.
+Figures below are sign-off's unless named otherwise.
 
 The RTL was frozen at commit 134538a and changed once after the freeze, in
 `rtl/ccu_front.sv` only: the staging buffer's hit select register drove the
@@ -56,24 +53,24 @@ pass the document check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` -0.051 ns (552 endpoints), flat with the partitions -0.051 ns; top run 10 +0.001 ns on the global routes (estimate) | bank run 12 (signoff `slack`), top run 9 (signoff `slack`, `make flat-timing`), top run 10 (flow report) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.011 ns at FF (141 endpoints) and -0.004 ns at TT, flat -0.011 ns at FF; top run 10 -0.014 ns at FF on the global routes (estimate) | bank run 12 (signoff `slack`), top run 9 (signoff `slack`, `make flat-timing`), top run 10 (flow report) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` signoff `clocks` passes, own check 67.9 ps at SS and 60.2 ps at TT | bank run 12, top run 9 (signoff `clocks`, `make clock-slew`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` met in every mode, flat with the partitions +0.0185 ns | bank run 12 (signoff `slack`), top run 11b (signoff `slack`, `make flat-timing`) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.013 ns at FF (189 endpoints) and -0.005 ns at TT (5 endpoints), flat -0.013 ns at FF; the ECO stage that repairs it did not complete | bank run 12 (signoff `slack`), top run 11b (signoff `slack`, `make flat-timing`) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 81.9 ps at SS on one of 395 port registers, own check 76.4 ps at SS and 73.8 ps at TT on one overloaded leaf net | bank run 12, top run 11b (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.51%, `VDD_SW` 1.29%, `VSS` 1.10%, `VDD` at the four-bank peak 1.63% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 9, routed (`make ir-final-top`, signoff `ir`) |
-| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 2.05%, `VDD_SW` 1.78%, `VSS` 1.57%, `VDD` at the four-bank peak 2.37% (estimates, SRAMs at their stated 3 mW) | top run 9 with bank run 12 (`make ir-maps`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 3,007 router violations after three passes, signoff `routing` 4 of 29 items, `drc` 378 markers of 11 rules; top run 10 1,830 router violations after three passes, route not ended | bank run 12 (signoff `routing`, `drc`), top run 9 (signoff), top run 10 (router) |
-| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence and RTL proof pass, LVS finds every port label and no open, and 64 shorts at the router's violations | bank run 12, top run 9 (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 9 (signoff `gatesim`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.23%, `VDD_SW` 1.27%, `VSS` 1.10%, `VDD` at the four-bank peak 1.33% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 11b, routed (`make ir-final-top`, signoff `ir`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.71%, `VDD_SW` 1.76%, `VSS` 1.58%, `VDD` at the four-bank peak 2.00% (estimates, SRAMs at their stated 3 mW) | top run 11b with bank run 12 (`make ir-maps`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes, signoff `routing` and `drc` pass on every item (the deck on 212 of 1,056 windows) | bank run 12 (signoff `routing`, `drc`), top run 11b (router, signoff) |
+| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 11b (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 11b (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
-| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 4.45% of routed cells, 19.5% with the partitions | bank run 9, top run 9 (`make level-metrics`) |
+| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.78% of routed cells, 19.16% with the partitions | bank run 12, top run 11b (`make level-metrics`) |
 | Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 11 |
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
-| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 9 with the routed partitions of bank run 9) | `make scan-flush-full` |
-| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 9) | `make reset-xsim-bank`, `make reset-xsim-top` |
-| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,517 always-on state elements read every cycle (routed top of top run 9, partitions of bank run 9) | `make clamp-xsim` |
-| Placed cells | about 194,000 planned | 144,862 (8 x 12,026 routed partitions + 48,654 in the routed top), at `STAGE_ENTRIES` 20 | bank run 9, top run 9 (`make level-metrics`) |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 11b with the routed partitions of bank run 12) | `make scan-flush-full` |
+| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 11b) | `make reset-xsim-bank`, `make reset-xsim-top` |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle (routed top of top run 11b, partitions of bank run 12) | `make clamp-xsim` |
+| Placed cells | about 194,000 planned | 146,225 (8 x 12,028 routed partitions + 50,001 in the routed top), at `STAGE_ENTRIES` 20 | bank run 12, top run 11b (`make level-metrics`) |
 | SRAMs | 32 | 32 | |
 | Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 19 of 20 (changed RTL), `ccu_bank` 28 of 30 and 20 of 20 (with the partition bench) | signoff `mutants` |
 | RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | signoff `coverage` |
@@ -123,43 +120,46 @@ the planned total.
 - `make views` builds the integration views of `ccu_top` from the routed
   databases, and `make views-readback` reads each back and compares it
   (developed on top run 9).
+- The top routes clean: top run 11b's detailed route ended with no
+  violation in seven passes and 2 h 12 min on 12 threads, and sign-off's
+  `routing`, `lvs` and `drc` pass on every item (records
+  `runs/ccu_top_route_convergence.rst`, `runs/ccu_top_signoff_11.rst`).
+- Setup at SS is met at the top in every mode, flat with the partitions
+  too, since the hit select change of R22 (+18.5 ps, top run 11b).
+- `signoff run --release` on the partition gives SIGNOFF PASS (bank run 12).
 - `make signoff` runs both levels to GDS, the sign-off command at each level
   and the project's own checks in one call, with the partition's sign-off
   beside the top's flow, and records each stage's wall time. Each own check
-was seen to fail on a bad input in `tests/cases/`. `make signoff` has not
-run from end to end in one call, because no top route has ended clean yet
-(stage times of top run 10: placement 12 min, clock tree 25 min, global
-route and repair 10 min, detailed route 2 h 15 min to its sixth pass).
+  was seen to fail on a bad input in `tests/cases/`.
 
 ### Open
 
-- `ccu_top` is not signed off, and no top has been routed clean. Top run
-  10's route stood still at 322 violations along the partitions' pin edges
-  after about 2 h 15 min on 12 threads. Top run 11 carries the fix, and
-  its first pass left 110 violations at the pin edges (2 against a supply
-  shape). Its whole route is the next step, after its clock tree and global
-  route are built again with the wider clock sizing steps (its trunk input
-  read 73.7 ps at SS on the global routes).
-- The last sign-off figures of the top are top run 9's: setup -51.3 ps at
-  SS (518 endpoints on the hit select, which the RTL change addresses, and
-  34 on the stall path from `u_bank_4/req_credit`), hold -10.9 ps at FF,
-  29 pins over the slew limit, 3,007 router violations, 64 LVS shorts and
-  378 deck markers. Each stands in `signoff/pending`.
-- Clock slew at the top: 67.9 ps at SS on top run 9. Top run 10 sizes the
-  clock drivers at the tree (47.4 ps at SS on the placement estimate, 64.3
-  ps on the global routes), and its routed slew is not measured yet.
-- The ECO stage of the top is written and was tried on top run 9's routed
-  database, where its detailed route took a whole first pass over the top
-  and was stopped. It has not completed on any run, and an ECO that adds
-  cells costs at least one whole detailed-route pass at the top.
+- `ccu_top` is not signed off. Its last sign-off run (top run 11b, routed
+  without ECO) misses hold at FF by 13.0 ps (189 endpoints, shift inputs
+  between staging entries) and at TT by 5.2 ps (5 input ports), the slew
+  limit on 56 pins at SS, and port skew on one port register (81.9 ps at
+  SS against 58.8 ps). Routing, LVS and the kit's deck pass. Each miss stands in `signoff/pending`.
+- The ECO stage of the top has not completed on any run. On top run 11b it
+  found what sign-off found and made its repairs (617 hold buffers, two
+  clock nets split), then its detailed route reported broken connectivity
+  on about 3,500 nets, most of them untouched, and ended in a segmentation
+  fault. Hold repair on the global routes runs before the stage's last
+  global route, which moved hold at FF from +5 ps to -16.7 ps. A trial with
+  a second repair after that route reached -3.7 ps at FF and +18.1 ps at
+  SS, and is not adopted.
+- Clock slew at the top: 76.4 ps at SS and 73.8 ps at TT on one leaf net
+  of 20 buffers (top run 11b). The sizing rounds of the clock tree stage
+  read stale slews and took drivers to `BUFx24` needlessly; they now read
+  fresh slews and split such nets, and a trial tree reached 45.0 ps after
+  the tree and 58.8 ps on its repaired global routes (record
+  `runs/ccu_top_clock_slew.rst`). No routed top has that tree yet.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
-  The top's hold there is judged by flat timing.
+  Flat timing on top run 11b finds every boundary group met.
 - In `scan_shift`, the own flat-timing check reports and does not judge
-  ports with logic and no timed path (19 shift inputs on top run 9),
-  because OpenSTA passes no clock through a clock gate held in test mode.
-  Sign-off times those paths.
+  ports with logic and no timed path, because OpenSTA passes no clock
+  through a clock gate held in test mode. Sign-off times those paths.
 - Surviving mutants that no test at the ports can catch: at the partition,
   a stray SRAM write on the record being read (the record's own write
   overwrites it first) and correction of record bit 7 (injection cannot
@@ -169,8 +169,15 @@ route and repair 10 min, detailed route 2 h 15 min to its sixth pass).
 - The top's own cells are loaded at a stated activity of 0.1 in the
   project's IR check, not at the workload's, and the IR figures rest on the
   SRAMs' stated 3 mW (estimates).
-- The hand-off views and `signoff run --release` have not been built or
-  tried on a signed-off top, so release 1.0 is not made.
+- `make signoff` has not run from end to end in one call. Its stages were
+  timed separately on top run 11: placement 14 min, clock tree 23 min,
+  global route 10 min, detailed route 2 h 12 min, finish and GDS about 5
+  min, the top's sign-off about 58 min with the own checks beside it (the
+  longest, flat timing, 21 min). The partition's stages were not timed in
+  this pass. The top's detailed route dominates.
+- The hand-off views have not been built from top run 11b, and
+  `doc/integration.rst` still gives top run 9's pin positions. Release 1.0
+  is not made, and `signoff run --release` has not been tried on the top.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
@@ -204,6 +211,6 @@ the databases), `make ir-maps` (both rails' drop over both levels, with
 maps), `make upf-read`, `make route-map-top` (the router's violations by
 place, layer and master), `make scan-flush-full`, `make reset-xsim-top`, `make clamp-xsim`,
 `make flat-timing`, `make level-metrics`, `make clock-slew`,
-`make ir-final-top`, `make model`, and for each own check a `-bad` target that
+`make ir-final-top`, `make image-top` (the routed picture), `make model`, and for each own check a `-bad` target that
 runs it on its bad input. Build output goes to `build/`, and every stage is
 redone when the content of its inputs changes.
