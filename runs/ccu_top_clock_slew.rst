@@ -79,7 +79,10 @@ Open items
 ----------
 
 Top run 11 was already routing when the cause was found, so it keeps its
-tree and relies on the ECO stage for the rest. The trial was not routed,
+tree. Routed and extracted (top run 11b), the same leaf read 76.4 ps at
+SS, 73.8 ps at TT and 75.0 ps at FF (``make clock-slew``). The ECO stage
+split that net and one other, but its detailed route crashed, so no
+routed top carries the split. The trial was not routed,
 and no routed database yet shows the tree built to 45 ps. The partition
 trunk's columns read 58 ps at SS in top run 9 and are not split, since
 each drives two pins over a 60 um wire.

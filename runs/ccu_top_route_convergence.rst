@@ -270,9 +270,12 @@ Open items
 ----------
 
 * The ECO stage at the top has not completed on any run. A routed top
-  that adds hundreds of cells breaks the router's incremental mode here,
-  so the next top run repairs hold after its last global route, with the
-  margin that the route took away (about 6 ps at FF in top run 11), and
-  keeps the ECO stage for a few cells.
+  that adds hundreds of cells broke the router's incremental mode here.
+  A trial on the clock tree trial's database repaired hold a second time
+  after the last global route, with a margin of 10 ps, and routed again:
+  hold at FF went from -4.8 ps to -3.7 ps and at SS from -8.3 ps to
+  +18.1 ps, setup from -1.1 ps to +0.8 ps, and the clock slew from 58.8 ps
+  to 61.5 ps. The gain at FF was too small to adopt, and the change was
+  not committed.
 * The clock tree built to 45 ps with the fixed sizing (record of the
   clock slew) has not been routed.
