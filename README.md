@@ -46,10 +46,10 @@ mutants and a sequential equivalence proof against the frozen RTL
 (`make -C tests front_equivalence`) pass on the change. The bench also
 changed: the four-bank run now powers the north row up in the wrong order,
 and a bench on the partition's ports checks its response outputs. A clean
-checkout of commit fd0c71d passed `.ci/run` with an empty HOME in 16
+checkout of commit d47535d passed `.ci/run` with an empty HOME in about 14
 minutes (11 checks passed, 0 failed), coverage and mutants included. Later
-commits change the own flat-timing check, documents and run records, which
-pass the document check.
+commits change run records and this file only, which pass the document
+check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
