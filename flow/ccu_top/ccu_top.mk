@@ -99,17 +99,18 @@ route-grt-top: cts-top
 	  env $(TOP_ENV) TOP_START=$(TOP)/6_cts.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_1_grt.odb \
 	  $(OPENROAD) -log $(TOP)/logs/7_1_grt.log flow/ccu_top/route.tcl
 
+# Detailed routing and the ECO after it run in one session, since the router routes again only the
+# changes made in the session that routed the design. The routed database is saved before the ECO.
 route-top: route-grt-top
-	$(STAGE) $(TOP)/7_route.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/detail.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_route.odb \
+	$(STAGE) $(TOP)/7_2_eco.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_TT.lib $(TOP_CORNER_TCL) \
+	  flow/ccu_top/clock_split.tcl flow/ccu_top/detail.tcl flow/ccu_top/eco.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_ROUTED=$(TOP)/7_route.odb \
+	  TOP_RESULT=$(TOP)/7_2_eco.odb \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_route.log flow/ccu_top/detail.tcl
 
 # ECO on the routed top: clock driver sizing, slew, hold at three corners and setup on the extracted
-# layout, routed again where cells changed
+# layout, routed again where cells or connections changed
 eco-top: route-top
-	$(STAGE) $(TOP)/7_2_eco.odb $(TOP)/7_route.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_TT.lib $(TOP_CORNER_TCL) flow/ccu_top/clock_split.tcl flow/ccu_top/eco.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/7_route.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_2_eco.odb \
-	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_2_eco.log flow/ccu_top/eco.tcl
 
 # the partitions' GDS is merged in, and the fakeram stays an empty cell
 TOP_GDS_LIBS := $(BANK_GDS_LIBS) $(BANK)/ccu_bank.gds

@@ -20,15 +20,18 @@ report_corners global_route
 
 # repair on global routes
 # scan_enable is left free for hold, as in the clock tree stage
+# Hold is repaired 15 ps over the limit, because legalizing the hold buffers and routing the design
+# again cost 10 ps at FF, and extraction 8 ps more (top run 11: +5.0 ps after repair, -4.8 ps on the
+# new global routes, -13.0 ps at sign-off).
 set setup_margin 10
-set hold_margin 5
+set hold_margin 15
 # The incremental router stopped here with GRT-0229 (an edge usage of 65535), so the repaired design is
 # routed again from scratch instead.
 set test_enable [get_ports scan_enable]
 repair_design
 unset_case_analysis $test_enable
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
 set_case_analysis 0 $test_enable
 detailed_placement
 global_route -congestion_report_file [stage_report 7_congestion_repaired.rpt]
