@@ -20,11 +20,13 @@ report_corners global_route
 
 # repair on global routes
 # scan_enable is left free for hold, as in the clock tree stage
-# Hold is repaired 15 ps over the limit, because legalizing the hold buffers and routing the design
-# again cost 10 ps at FF, and extraction 8 ps more (top run 11: +5.0 ps after repair, -4.8 ps on the
-# new global routes, -13.0 ps at sign-off).
+# Hold is repaired 8 ps over the limit, because legalizing the hold buffers and routing the design
+# again cost 10 ps at FF (top run 11: +5.0 ps after repair, -4.8 ps on the new global routes). The
+# ECO after detailed routing repairs what routing and extraction take. At 15 ps the repair was still
+# inserting buffers after 30 minutes, each followed by an incremental global route, and the bank's
+# share of endpoints under 15 ps (1,136 of its flip-flops) put it on course for the buffer limit.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 8
 # The incremental router stopped here with GRT-0229 (an edge usage of 65535), so the repaired design is
 # routed again from scratch instead.
 set test_enable [get_ports scan_enable]
