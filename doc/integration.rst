@@ -54,37 +54,36 @@ source the sign-off tool's ``sdc.tcl`` for the port budgets' reference
 register (see Port budgets). The four-bank SDC reads the eight-bank one
 from its own folder, so the three files must stay together.
 
-The figures in this document come from the set built from top run 9 and
-bank run 9, the partition run whose views top run 9 was built on. Top run 9 is not signed
-off (Dunmore-CCU README), so the views carry its setup and hold misses.
+The figures in this document come from the set built from top run 11b
+and bank run 12, the partition run whose views top run 11b was built on,
+unless a section names another run. Top run 11b is not signed off
+(Dunmore-CCU README), so the views carry its hold misses.
 
 Outline and pins
 ----------------
 
-The slice is 431.892 um wide and 214.110 um tall in top run 9, origin at
-its lower left corner. Every signal pin sits on the west or east edge, on
-M4 or M6, between y = 88.9 um and y = 125.2 um, within the spine. The
-current flow builds a taller spine, 431.892 by 230.580 um with the pins
-between y = 88.83 um and y = 141.75 um, and keeps every pin clear of the
-M6 straps, so the positions in the table below are top run 9's and change
-with the next routed top.
+The slice is 431.892 um wide and 230.580 um tall, origin at its lower
+left corner. Every signal pin sits on the west or east edge, on M4 or M6,
+between y = 88.9 um and y = 141.7 um, within the spine, and clear of the
+M6 straps. Pins are placed with the cells, so the table below holds for
+top runs 11 and 12, which share their placement.
 
 =================================================  =====  ======  ===============
 Ports                                              Edge   Layers  y (um)
 =================================================  =====  ======  ===============
-``clk``                                            west   M4      125.1
-``ring_clk``                                       west   M4      104.4
-``rst_n``, ``ring_rst_n``                          west   M4      96.3 to 97.5
-``s_axis_tdata``, ``s_axis_tvalid``,               west   M4, M6  90.2 to 125.0
+``clk``                                            west   M4      141.7
+``ring_clk``                                       west   M4      96.0
+``rst_n``, ``ring_rst_n``                          west   M4      95.8 to 96.2
+``s_axis_tdata``, ``s_axis_tvalid``,               west   M4, M6  102.5 to 141.5
 ``s_axis_tready``
-``ring_in_valid``, ``ring_in_data``                west   M4      98.3 to 104.2
-``scan_enable``, ``scan_mode``                     west   M4      120.9 to 121.1
-``egress_data``, ``egress_valid``,                 east   M4, M6  90.0 to 120.2
+``ring_in_valid``, ``ring_in_data``                west   M4      91.5 to 94.4
+``scan_enable``, ``scan_mode``                     west   M4      137.4 to 137.6
+``egress_data``, ``egress_valid``,                 east   M4, M6  93.7 to 131.3
 ``egress_ready``
-``ring_out_valid``, ``ring_out_data``              east   M4      90.4 to 104.0
-``scan_in``, ``scan_out`` of chains 0 to 3, 8 to   west   M4, M6  88.9 to 125.2
+``ring_out_valid``, ``ring_out_data``              east   M4      91.0 to 93.5
+``scan_in``, ``scan_out`` of chains 0 to 3, 8 to   west   M4, M6  88.9 to 141.7
 11, 16, 17 and 20
-``scan_in``, ``scan_out`` of chains 4 to 7, 12 to  east   M4, M6  88.9 to 125.2
+``scan_in``, ``scan_out`` of chains 4 to 7, 12 to  east   M4, M6  88.9 to 141.7
 15, 18 and 19
 =================================================  =====  ======  ===============
 
@@ -193,23 +192,23 @@ pins.
 ======  ========================  =============================
 Corner  ``clk`` insertion (ps)    ``ring_clk`` insertion (ps)
 ======  ========================  =============================
-SS      317 to 646                210 to 232
-TT      241 to 476                163 to 178
-FF      198 to 383                136 to 148
+SS      326 to 633                122 to 137
+TT      251 to 481                93 to 106
+FF      209 to 394                77 to 88
 ======  ========================  =============================
 
 The port budgets of the specification count from the mean clock arrival
-at the slice's port registers, which is 556.6 ps for ``clk`` and 225.8 ps
-for ``ring_clk`` at SS, and 343.4 ps and 144.9 ps at FF (``make
-flat-timing`` on top run 9). The chip's clock tree must therefore reach
+at the slice's port registers, which is 546.8 ps for ``clk`` and 135.6 ps
+for ``ring_clk`` at SS, and 340.9 ps and 85.5 ps at FF (``make
+flat-timing`` on top run 11b). The chip's clock tree must therefore reach
 the slice's clock pins that much earlier than the parser's and the
 scheduler's registers for the budgets to hold as specified.
 
 Two limits of the models must be kept in mind. A clock-to-output arc holds
 the longest path only, so the hold slack that a model gives at an output
-is optimistic, by up to 25 ps at SS and 14 ps at FF on the ingress and
-egress outputs and by up to 294 ps on the ``scan_out`` bits of banks 4 to
-7. Hold at the outputs must be taken from ``ccu_top.v`` and the SPEF. The
+is optimistic, by up to 39 ps at SS and 24 ps at FF on the ingress and
+egress outputs and by up to 342 ps on the ``scan_out`` bits of banks 4 to
+7 (top run 11b). Hold at the outputs must be taken from ``ccu_top.v`` and the SPEF. The
 resets are modelled as setup arcs that count the clock's insertion delay
 in, whereas the project's SDC bounds them by one core period with clock
 latency ignored. The chip times them against the models' arcs with its
@@ -370,15 +369,17 @@ inputs of their clocks. The slacks are therefore comparison figures, not
 sign-off figures.
 
 The figures below are from ``make views`` and ``make views-readback`` on
-top run 9 with bank run 9. On two threads the first took 3.5 minutes and
-the second 6.5 minutes.
+top run 11b with bank run 12. On two threads, beside the top's detailed
+route, the first took 4.5 minutes and the second 9 minutes. One comparison
+failed: the hold of the partition scan inputs at SS, 51.7 ps apart against
+a tolerance of 50 ps (44.5 ps at TT, 29.3 ps at FF).
 
 ==========================================  ===============================  ==================  ==================  ==================
 Check                                       Tolerance                        SS                  TT                  FF
 ==========================================  ===============================  ==================  ==================  ==================
-``ccu_top.v`` instances, ports              equal                            50,055, 334 equal   same view           same view
-``ccu_bank.v`` instances, ports             equal                            13,186, 277 equal   same view           same view
-``ccu_top.lef`` size, pins                  equal                            431.892 x 214.110,  same view           same view
+``ccu_top.v`` instances, ports              equal                            51,958, 334 equal   same view           same view
+``ccu_bank.v`` instances, ports             equal                            13,188, 277 equal   same view           same view
+``ccu_top.lef`` size, pins                  equal                            431.892 x 230.580,  same view           same view
                                                                              337 pins equal
 ``ccu_bank.lef`` size, pins                 equal                            101.466 x 84.780,   same view           same view
                                                                              279 pins equal
@@ -386,15 +387,16 @@ GDS top cell, partitions, SRAM cells        equal                            ``c
                                                                              in each
 GDS outline against the die                 10 nm an edge                    9 nm below          same view           same view
 Loaded drivers without parasitics           none                             0                   0                   0
-Model against partition views, setup        1 ps                             0.3 ps              0.3 ps              0.3 ps
+Model against partition views, setup        1 ps                             0.6 ps              0.6 ps              0.6 ps
 Model against partition views, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
-Model against flat, top ports, setup        1 ps                             0.3 ps              0.3 ps              0.3 ps
+Model against flat, top ports, setup        1 ps                             0.6 ps              0.6 ps              0.6 ps
 Model against flat, top ports, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
-Model against flat, partition scan inputs   50 ps                            39.7 ps, 37.2 ps    35.2 ps, 33.6 ps    27.3 ps, 24.2 ps
-Model against flat, partition scan outputs  50 ps                            10.8 ps             9.2 ps              8.9 ps
-Model against flat, output hold             not judged                       25.1 ps, 294 ps     18.0 ps, 216 ps     14.3 ps, 171 ps
-Worst port setup slack, flat and model      shown                            -342.5, -342.4 ps   -89.7, -89.5 ps     54.7, 54.8 ps
-Worst input hold slack, flat and model      shown                            -488.7, -488.7 ps   -367.9, -367.9 ps   -300.1, -300.1 ps
+Model against flat, partition scan inputs   50 ps                            47.3 ps, 51.7 ps    44.0 ps, 44.5 ps    34.7 ps, 29.3 ps
+                                                                             (fail)
+Model against flat, partition scan outputs  50 ps                            4.1 ps              4.7 ps              5.5 ps
+Model against flat, output hold             not judged                       38.8 ps, 342 ps     30.8 ps, 254 ps     24.0 ps, 206 ps
+Worst port setup slack, flat and model      shown                            -445.8, -445.6 ps   -178.9, -178.7 ps   -23.2, -23.0 ps
+Worst input hold slack, flat and model      shown                            -474.8, -474.8 ps   -368.2, -368.2 ps   -307.4, -307.4 ps
 ==========================================  ===============================  ==================  ==================  ==================
 
 The partition scan ports are the ``scan_in`` and ``scan_out`` bits of
