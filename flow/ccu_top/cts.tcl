@@ -50,6 +50,86 @@ detailed_placement
 repair_clock_nets -max_wire_length 50
 detailed_placement
 
+# far sinks
+# The tree builder's clusters hold a few registers far from their leaf buffer, and the wire length
+# repair above puts buffers in series ahead of them. One port register of top run 11b sat 64 um
+# from its leaf behind two such buffers and was clocked 82 ps after the mean of the port registers.
+# A register behind a repair buffer, or more than 40 um from its leaf, moves to the nearest leaf of
+# the same tree, and repair buffers left without loads are removed.
+proc repair_buffer {inst} {
+  regexp {^(wire|max_length)[0-9]+$} [$inst getName]
+}
+proc tree_root {inst} {
+  while {$inst ne "" && [cell_kind [$inst getMaster]] eq "buffer"} {
+    set inst [clock_driver [$inst findITerm A]]
+  }
+  return [expr {$inst eq "" ? "clk" : [$inst getName]}]
+}
+proc inst_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set leaves {}
+set far_sinks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[cell_kind [[$iterm getInst] getMaster]] ne "flip_flop"} continue
+  set driver [clock_driver $iterm]
+  if {$driver eq "" || [cell_kind [$driver getMaster]] ne "buffer"} continue
+  if {[repair_buffer $driver]} {
+    lappend far_sinks $iterm
+    continue
+  }
+  dict set leaves [tree_root $driver] [$driver getName] $driver
+  if {[inst_distance [$iterm getInst] $driver] > $far_limit} {
+    lappend far_sinks $iterm
+  }
+}
+set moved_sinks 0
+set chain_buffers {}
+foreach iterm $far_sinks {
+  set driver [clock_driver $iterm]
+  set root [tree_root $driver]
+  if {![dict exists $leaves $root]} continue
+  while {$driver ne "" && [repair_buffer $driver]} {
+    dict set chain_buffers [$driver getName] $driver
+    set driver [clock_driver [$driver findITerm A]]
+  }
+  set register [$iterm getInst]
+  set nearest ""
+  dict for {name leaf} [dict get $leaves $root] {
+    if {$nearest eq "" || [inst_distance $register $leaf] < [inst_distance $register $nearest]} {
+      set nearest $leaf
+    }
+  }
+  if {[[$nearest findITerm Y] getNet] ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved_sinks
+  }
+}
+set removed_buffers 0
+set removing 1
+while {$removing} {
+  set removing 0
+  dict for {name inst} $chain_buffers {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    dict unset chain_buffers $name
+    incr removed_buffers
+    set removing 1
+    break
+  }
+}
+puts "far sinks: $moved_sinks registers moved to the nearest leaf of their tree, $removed_buffers repair buffers removed"
+detailed_placement
+
 # propagated clocks
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
