@@ -44,9 +44,21 @@ top 10a  scan stage; placer diverged (GPL-0305)            --      --      --   
 top 10   detailed route, stopped in its seventh pass       0.001   0.000   -0.014  0         322  8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
 top 11   global route; first detailed-route pass tried     0.011   0.000   -0.008  0         --   7,962, die 431.9 x 230.6       `ccu_top_route_convergence.rst`_
 top 11b  GDS (ECO crashed), whole sign-off run (FAIL)      0.018   0.000   -0.013  0         0    8,022, die 431.9 x 230.6       `ccu_top_signoff_11.rst`_
+top 12   GDS without ECO, whole sign-off run (FAIL)        0.015   0.000   -0.004  0         0    8,054, die 431.9 x 230.6       `ccu_top_eco.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 12 and top run 11b are the current state. Top run 11b is top
+Bank run 12 and top run 12 are the current state. Top run 12 is top run
+11 built again from its placement with the clock tree of
+`ccu_top_clock_slew.rst`_, hold repaired 8 ps over the limit on the global
+routes, and the ECO in the route stage's session (`ccu_top_eco.rst`_). It
+routed clean in eight passes. Its ECO made its repairs and was stopped
+in its detailed route, which sweeps the whole top in each pass, so the
+routed database was taken to GDS without it, by hand, and through a whole
+sign-off run. Its row gives sign-off's hold at FF and the routed
+standard-cell area, and setup at SS from flat timing (+14.7 ps, sign-off's
+``slack`` passing in every mode). The port skew of its tree is in
+`ccu_top_port_skew.rst`_. Before it, bank run 12 and top run 11b were the
+current state. Top run 11b is top
 run 11 with its clock tree and global route built again, routed clean in
 seven detailed-route passes, and taken to GDS without its ECO stage, which
 crashed in its detailed route. Its row gives sign-off's figures (setup at
@@ -108,3 +120,6 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_ir_rails.rst: ccu_top_ir_rails.rst
 .. _bench_tests_mutants.rst: bench_tests_mutants.rst
 .. _ccu_top_signoff_11.rst: ccu_top_signoff_11.rst
+.. _ccu_top_eco.rst: ccu_top_eco.rst
+.. _ccu_top_port_skew.rst: ccu_top_port_skew.rst
+.. _ccu_top_clock_slew.rst: ccu_top_clock_slew.rst

@@ -22,20 +22,33 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
 (the flow at commit e8de354; figures in `runs/signoff.csv`), and
 `signoff run --release` on the same build also gives SIGNOFF PASS (29
-checks, 15 minutes on 4 cores). `ccu_top` run 11 is the first top routed
-clean: its detailed route ran to the router's own end in seven passes and
-2 h 12 min on 12 threads and left no violation (record
-`runs/ccu_top_route_convergence.rst`). It is built on bank run 12's views
-and the changed RTL, with the rows and straps kept clear of the partitions'
-pin edges, padded scan flip-flops and no `AO221x1`. Its ECO stage
-crashed in its detailed route (a segmentation fault after connectivity
-errors on untouched nets), so its finish stage, GDS and sign-off ran on
-the routed database as it stood. The whole sign-off run of top run 11
-(flow at commit 08a5857 to routing) is recorded in
-`runs/ccu_top_signoff_11.rst`. Setup now passes at SS, flat with the
-partitions too (+18.5 ps), and the misses left are hold at FF and TT, the
-clock slew of one overloaded leaf net, and the items listed under Open.
-Figures below are sign-off's unless named otherwise.
+checks, 15 minutes on 4 cores). `ccu_top` run 11b was the first top routed
+clean, and its whole sign-off run (flow at commit 08a5857 to routing,
+record `runs/ccu_top_signoff_11.rst`) is the last complete one: setup met
+at SS in every mode, flat with the partitions too (+18.5 ps), routing, LVS
+and the kit's deck passing, and hold at FF and TT, 56 slew pins, one port
+register's skew and the clock slew of one leaf net missed. Figures below are sign-off's
+unless named otherwise.
+
+The ECO stage that was to mend those misses could not work as written: a
+session that reads the routed database lays new tracks for every net over
+the old wires (3,563 broken nets on top run 11b, 121,080 violations on a
+partition trial). It now runs in the route stage's own session, which
+routes only the changes again; a partition trial repaired hold from +0.8
+to +6.0 ps at FF and routed clean that way (record `runs/ccu_top_eco.rst`).
+Top run 12 (the clock tree of `runs/ccu_top_clock_slew.rst`, flow at
+commit 1a155fd) routed clean in eight passes and 2 h 52 min on 12 threads,
+and its ECO made its repairs (148 hold buffers, one clock net split, 33
+slew nets, 8 registers moved off clock repair buffers). The ECO's own
+detailed route costs about as much as the first two passes of a whole
+route, and it had not finished at this commit, so no ECO'd top exists
+yet. The routed database of top run 12 was taken to GDS
+without its ECO and through a whole sign-off run (record
+`runs/ccu_top_eco.rst`): 26 checks pass, and hold misses by 4.0 ps at FF
+on 9 endpoints and 0.7 ps at TT on one (13.0 ps and 189 on top run 11b),
+with 69 slew pins at SS, one port register's skew, the clock slew of one
+leaf net and one M4 corner spacing marker left. The ECO is built to mend
+all but the marker, which is not yet traced.
 
 The RTL was frozen at commit 134538a and changed once after the freeze, in
 `rtl/ccu_front.sv` only: the staging buffer's hit select register drove the
@@ -46,22 +59,24 @@ mutants and a sequential equivalence proof against the frozen RTL
 (`make -C tests front_equivalence`) pass on the change. The bench also
 changed: the four-bank run now powers the north row up in the wrong order,
 and a bench on the partition's ports checks its response outputs. A clean
-checkout of commit d47535d passed `.ci/run` with an empty HOME in about 14
-minutes (11 checks passed, 0 failed), coverage and mutants included. Later
-commits change run records and this file only, which pass the document
-check.
+checkout of commit e5eedb9 passed `.ci/run` with an empty HOME in 20
+minutes beside a detailed route (11 checks passed, 0 failed), coverage and
+mutants included. Later commits change run records, `signoff/pending` and
+this file only, which pass the document check. The top's figures in the
+table come from top run 12 (flow at commit 1a155fd) where the run is
+named so, and from top run 11b otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` met in every mode, flat with the partitions +0.0185 ns | bank run 12 (signoff `slack`), top run 11b (signoff `slack`, `make flat-timing`) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.013 ns at FF (189 endpoints) and -0.005 ns at TT (5 endpoints), flat -0.013 ns at FF; the ECO stage that repairs it did not complete | bank run 12 (signoff `slack`), top run 11b (signoff `slack`, `make flat-timing`) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 81.9 ps at SS on one of 395 port registers, own check 76.4 ps at SS and 73.8 ps at TT on one overloaded leaf net | bank run 12, top run 11b (signoff `clocks`, `make clock-slew`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` met in every mode, flat with the partitions +0.0147 ns | bank run 12 (signoff `slack`), top run 12 without ECO (signoff `slack`, `make flat-timing`) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.004 ns at FF (9 endpoints) and -0.0007 ns at TT (1 endpoint), flat -0.0062 ns at FF and -0.0033 ns at SS; the ECO that repairs it did not finish | bank run 12 (signoff `slack`), top run 12 without ECO (signoff `slack`, `make flat-timing`) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 89.4 ps at SS on one of 395 port registers, own check 65.2 ps at SS and 61.1 ps at TT on one leaf net | bank run 12, top run 12 without ECO (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
 | Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.23%, `VDD_SW` 1.27%, `VSS` 1.10%, `VDD` at the four-bank peak 1.33% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 11b, routed (`make ir-final-top`, signoff `ir`) |
 | Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.71%, `VDD_SW` 1.76%, `VSS` 1.58%, `VDD` at the four-bank peak 2.00% (estimates, SRAMs at their stated 3 mW) | top run 11b with bank run 12 (`make ir-maps`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes, signoff `routing` and `drc` pass on every item (the deck on 212 of 1,056 windows) | bank run 12 (signoff `routing`, `drc`), top run 11b (router, signoff) |
-| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 11b (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 11b (signoff `gatesim`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after eight passes, one M4 corner spacing marker in signoff `routing`, signoff `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 12 without ECO (router, signoff) |
+| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 12 without ECO (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 12 without ECO (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
 | SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.78% of routed cells, 19.16% with the partitions | bank run 12, top run 11b (`make level-metrics`) |
@@ -119,7 +134,8 @@ the planned total.
   check does not see it.
 - `make views` builds the integration views of `ccu_top` from the routed
   databases, and `make views-readback` reads each back and compares it
-  (developed on top run 9).
+  (last built from top run 11b, one comparison over its tolerance, listed
+  under Open).
 - The top routes clean: top run 11b's detailed route ended with no
   violation in seven passes and 2 h 12 min on 12 threads, and sign-off's
   `routing`, `lvs` and `drc` pass on every item (records
@@ -134,25 +150,45 @@ the planned total.
 
 ### Open
 
-- `ccu_top` is not signed off. Its last sign-off run (top run 11b, routed
-  without ECO) misses hold at FF by 13.0 ps (189 endpoints, shift inputs
-  between staging entries) and at TT by 5.2 ps (5 input ports), the slew
-  limit on 56 pins at SS, and port skew on one port register (81.9 ps at
-  SS against 58.8 ps). Routing, LVS and the kit's deck pass. Each miss stands in `signoff/pending`.
-- The ECO stage of the top has not completed on any run. On top run 11b it
-  found what sign-off found and made its repairs (617 hold buffers, two
-  clock nets split), then its detailed route reported broken connectivity
-  on about 3,500 nets, most of them untouched, and ended in a segmentation
-  fault. Hold repair on the global routes runs before the stage's last
-  global route, which moved hold at FF from +5 ps to -16.7 ps. A trial with
-  a second repair after that route reached -3.7 ps at FF and +18.1 ps at
-  SS, and is not adopted.
+- `ccu_top` is not signed off. Its last sign-off run (top run 12, routed,
+  without its ECO) misses hold at FF by 4.0 ps (9 endpoints) and at TT by
+  0.7 ps (one input port into the skid buffer), the slew limit on 69 pins
+  at SS, port skew on one port register (89.4 ps at SS against 58.8 ps),
+  and one M4 corner spacing marker next to a clock net with a non-default
+  rule, which the router did not report and which is not yet traced. LVS
+  and the kit's deck pass. Each miss stands in `signoff/pending`.
+- The ECO stage of the top has not completed on any run. Moved into the
+  route stage's session it works on the partition, but there its detailed
+  route took 43.6 minutes for 23 buffers against 59.7 for the whole route,
+  since the router sweeps the whole layout in each pass. On the top that
+  is about 1.5 hours after a route of about 2.5 hours. Top run 12's ECO
+  reached its detailed route and was still in its first pass at this
+  commit, so its result is not kept. A routed top with its ECO therefore
+  needs one stage of about 4.5 hours, and the
+  ways to shorten it (holding the untouched nets fixed, or repairing hold
+  before the route with the margin that the route takes) are not built.
+- Hold on the global routes does not survive the top's last global route:
+  top run 12 repaired 2,790 endpoints with 1,550 buffers to +8.0 ps at FF,
+  and the route from scratch that follows read -13.3 ps (input paths into
+  the skid buffer). The routed top read -11.2 ps at FF, -8.7 ps at TT and
+  -1.9 ps at SS on the flow's extraction.
 - Clock slew at the top: 76.4 ps at SS and 73.8 ps at TT on one leaf net
-  of 20 buffers (top run 11b). The sizing rounds of the clock tree stage
-  read stale slews and took drivers to `BUFx24` needlessly; they now read
-  fresh slews and split such nets, and a trial tree reached 45.0 ps after
-  the tree and 58.8 ps on its repaired global routes (record
-  `runs/ccu_top_clock_slew.rst`). No routed top has that tree yet.
+  of 20 buffers (top run 11b). Top run 12's tree, sized on fresh slews and
+  split where sizing ends (record `runs/ccu_top_clock_slew.rst`), read 45.0
+  ps after the tree stage and 65.2 ps at SS on the routed layout
+  (`clkbuf_leaf_27_clk_regs/A`), and 65.2 ps at SS and 61.1 ps at TT by
+  `make clock-slew` on the routed database. The ECO split that net's
+  driver and did not finish.
+- Port skew: the register that missed it on top run 11b sat 64 um from
+  its leaf behind two wire-length repair buffers. The clock tree stage now
+  moves such registers to the nearest leaf of their tree, which brought the
+  latest port register from 99.0 to 32.1 ps after the mean on top run 12's
+  placement (record `runs/ccu_top_port_skew.rst`); no routed top has that
+  tree yet.
+- The partition's ECO stage still starts from the saved database, where the
+  router lays every net again. It has made no change on any bank run,
+  since bank run 12 met hold and the electrical limits, and must move into
+  the route session before it is needed.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
@@ -170,14 +206,20 @@ the planned total.
   project's IR check, not at the workload's, and the IR figures rest on the
   SRAMs' stated 3 mW (estimates).
 - `make signoff` has not run from end to end in one call. Its stages were
-  timed separately on top run 11: placement 14 min, clock tree 23 min,
-  global route 10 min, detailed route 2 h 12 min, finish and GDS about 5
-  min, the top's sign-off about 58 min with the own checks beside it (the
-  longest, flat timing, 21 min). The partition's stages were not timed in
-  this pass. The top's detailed route dominates.
-- The hand-off views have not been built from top run 11b, and
-  `doc/integration.rst` still gives top run 9's pin positions. Release 1.0
-  is not made, and `signoff run --release` has not been tried on the top.
+  timed separately on top runs 11 and 12: placement 14 min, clock tree 23
+  min, global route 10 min (17 min with hold repaired 8 ps over the limit),
+  detailed route 2 h 12 min to 2 h 52 min, the ECO's detailed route about
+  1.5 h more, finish and GDS about 5 min, the top's sign-off about 58 min
+  with the own checks beside it (the longest, flat timing, 21 min). The
+  partition's stages were not timed in this pass. The top's detailed route
+  and its ECO dominate, and together they exceed the six hours that one
+  call is to fit in.
+- The hand-off views were built and read back from top run 11b with bank
+  run 12 (`doc/integration.rst`). Every view reads back and matches but
+  one figure: the hold of the partition scan inputs at SS differs by 51.7
+  ps between the partition's Liberty view and the flat partition, against
+  a tolerance of 50 ps. Release 1.0 is not made, and `signoff run
+  --release` has not been tried on the top.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
