@@ -152,6 +152,44 @@ sign-off's drops the sums at 1.25 times the peak are 2.069% (``VDD``),
 1.821% (``VDD_SW``) and 1.602% (``VSS``). The four-bank figures rest on
 the project's check alone.
 
+The top's cells at the workload's power
+---------------------------------------
+
+The top's own cells now take sign-off's power of the routed top on the
+workload run, one figure a cell, from the table that sign-off's ``power``
+check writes (``power/instances.tsv`` in the top's sign-off folder). The
+Makefile passes that table as ``TOP_SIGNOFF_POWER``, the check stops on a
+line that names no cell of the database and on a cell of the database
+that the table leaves out, and ``make signoff`` runs the IR checks after
+the top's sign-off run for that reason. Sign-off computes that power at
+SS with the routed parasitics and the activity of the workload run
+(``test=workload,seed=1``), which the activity of the eight-bank peak
+matches. The four-bank case keeps the same figures for the top's cells.
+
+Both loadings were run on top run 12's routed database (without its ECO)
+with bank run 12's sign-off power, at the commit that brought the change.
+The stated activity loaded the top's cells with 27.3 mW (the analysis
+reported 79.7 mW on ``VDD`` at the eight-bank peak, against 52.4 mW for
+the four south partitions), the workload with 9.39 mW over 164,663
+cells. The workload's drops are nevertheless up to 0.16 mV higher. Its
+power is spread differently over the spine, and the cause was not traced
+further.
+
+==========  ========  ========================  =====================
+Mode        Net       Activity 0.1 (mV)         Workload power (mV)
+==========  ========  ========================  =====================
+eight-bank  VDD       7.76                      7.92
+eight-bank  VDD_SW    8.00                      8.00
+eight-bank  VSS       6.95                      7.03
+four-bank   VDD       8.38                      8.54
+four-bank   VSS       7.46                      7.54
+==========  ========  ========================  =====================
+
+``make ir-final-top-bad`` saw the check fail on a power table whose first
+cell was renamed (``tests/cases/ccu_top_power_unknown_cell.sed``)::
+
+    Error: ir_estimate.tcl, 83 line not matched to the database: u_front.no_such_cell  INVx1_ASAP7_75t_R ...
+
 Estimates and what was not run
 ------------------------------
 

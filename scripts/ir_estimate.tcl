@@ -47,6 +47,41 @@ if {[info exists ::env(BANK_SIGNOFF_REPORT)] && $::env(BANK_SIGNOFF_REPORT) ne "
 }
 set eight_bank_mw [expr {$bank_logic_mw + 4 * $sram_mw}]
 
+# The top's own cells take sign-off's power of the routed top on the workload run where it is given,
+# since the stated activity of 0.1 is not the workload's.
+set top_source "stated activity 0.1"
+if {[info exists ::env(TOP_SIGNOFF_POWER)] && $::env(TOP_SIGNOFF_POWER) ne ""} {
+  set table [open $::env(TOP_SIGNOFF_POWER)]
+  if {[gets $table] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    error "$::env(TOP_SIGNOFF_POWER) is not a power table by instance"
+  }
+  set given {}
+  set top_mw 0.0
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] name cell internal switching leakage total
+    if {$cell eq "ccu_bank"} continue
+
+    # the table drops the escapes of bus brackets that some cell names keep in the database
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || ![string is double -strict $total]} {
+      error "line not matched to the database: $line"
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $total
+    dict set given [$inst getName] 1
+    set top_mw [expr {$top_mw + 1000 * $total}]
+  }
+  close $table
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && ![dict exists $given [$inst getName]]} {
+      error "no power for [$inst getName] in $::env(TOP_SIGNOFF_POWER)"
+    }
+  }
+  set top_source [format "%.2f mW, sign-off's power of the routed top on the workload run, %d cells" $top_mw [dict size $given]]
+}
+
 # banks 0 to 3 take twice the updates in four-bank mode, so their logic is counted twice
 set four_bank_mw [expr {2 * $bank_logic_mw + 4 * $sram_mw}]
 
@@ -112,6 +147,7 @@ foreach net {VDD VSS} {
 set report [open [file join $::env(TOP_REPORTS) ir_estimate.txt] w]
 puts $report [format "bank power: logic %.2f mW (%s), SRAMs 4 x %.1f mW, eight-bank %.2f mW, four-bank %.2f mW" \
   $bank_logic_mw $bank_source $sram_mw $eight_bank_mw $four_bank_mw]
+puts $report "top cells: $top_source"
 puts $report [format "%-10s %-7s %9s %8s %8s" mode net drop_mv drop_pct limit_pct]
 foreach result $results {
   lassign $result mode net drop

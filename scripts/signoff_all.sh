@@ -47,16 +47,21 @@ step own-checks scripts/run_checks.sh \
   "flat-timing=make --no-print-directory flat-timing" \
   "level-metrics=make --no-print-directory level-metrics" \
   "clock-slew=make --no-print-directory clock-slew" \
-  "ir-four-bank=make --no-print-directory ir-final-top" \
-  "ir-rails=make --no-print-directory ir-maps" \
   "upf-read=make --no-print-directory upf-read" \
   > build/checks/own_group.txt 2>&1
 own_status=$?
 wait $top_group
 top_status=$?
-cat build/checks/top_group.txt build/checks/own_group.txt
 
-if [ $bank_status -ne 0 ] || [ $top_status -ne 0 ] || [ $own_status -ne 0 ]; then
+# The top's static drop loads its own cells with sign-off's power on the workload run.
+step ir-checks scripts/run_checks.sh \
+  "ir-four-bank=make --no-print-directory ir-final-top" \
+  "ir-rails=make --no-print-directory ir-maps" \
+  > build/checks/ir_group.txt 2>&1
+ir_status=$?
+cat build/checks/top_group.txt build/checks/own_group.txt build/checks/ir_group.txt
+
+if [ $bank_status -ne 0 ] || [ $top_status -ne 0 ] || [ $own_status -ne 0 ] || [ $ir_status -ne 0 ]; then
   echo "SIGNOFF ALL FAIL: see build/checks"
   exit 1
 fi

@@ -132,12 +132,13 @@ ir-top: place-top
 	  env $(TOP_ENV) TOP_START=$(TOP)/5_place.odb TOP_BUMPS=flow/ccu_top/bumps.csv \
 	  $(OPENROAD) -log $(TOP)/logs/ir_estimate.log scripts/ir_estimate.tcl
 
-# static IR of both rails on the routed top at the eight-bank and four-bank peaks, with the partitions'
-# power from their own sign-off run
+# static IR of both rails on the routed top at the eight-bank and four-bank peaks, with the power of
+# the partitions and of the top's own cells from their sign-off runs on the workload
+TOP_SIGNOFF_POWER ?= build/signoff/ccu_top/power/instances.tsv
 ir-final-top:
 	@mkdir -p build/checks/ir_final
 	env $(TOP_ENV) TOP_START=$(TOP)/8_final.odb TOP_BUMPS=flow/ccu_top/bumps.csv TOP_REPORTS=build/checks/ir_final \
-	  BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json \
+	  BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json TOP_SIGNOFF_POWER=$(TOP_SIGNOFF_POWER) \
 	  $(OPENROAD) -log build/checks/ir_final.log scripts/ir_estimate.tcl
 	cat build/checks/ir_final/ir_estimate.txt
 
@@ -158,13 +159,21 @@ early-top: place-top
 clean-top:
 	rm -rf $(TOP)
 
-# bad input: a bump map with one VDD bump must fail the top's share
+# bad inputs: a bump map with one VDD bump must fail the top's share, and a power table naming a cell
+# that the database does not hold must stop the check
 ir-final-top-bad:
 	@mkdir -p build/checks/ir_final_bad
 	! env $(TOP_ENV) TOP_START=$(TOP)/8_final.odb TOP_BUMPS=tests/cases/ccu_top_one_vdd_bump.csv \
 	  TOP_REPORTS=build/checks/ir_final_bad BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json \
+	  TOP_SIGNOFF_POWER=$(TOP_SIGNOFF_POWER) \
 	  $(OPENROAD) -log build/checks/ir_final_bad.log scripts/ir_estimate.tcl > build/checks/ir_final_bad.out 2>&1
 	grep -q "static drop over the top's share of 2.1% on .*VDD" build/checks/ir_final_bad.out
+	sed -f tests/cases/ccu_top_power_unknown_cell.sed $(TOP_SIGNOFF_POWER) > build/checks/ir_final_bad/instances.tsv
+	! env $(TOP_ENV) TOP_START=$(TOP)/8_final.odb TOP_BUMPS=flow/ccu_top/bumps.csv \
+	  TOP_REPORTS=build/checks/ir_final_bad BANK_SIGNOFF_REPORT=build/signoff/ccu_bank/report.json \
+	  TOP_SIGNOFF_POWER=build/checks/ir_final_bad/instances.tsv \
+	  $(OPENROAD) -log build/checks/ir_final_bad_table.log scripts/ir_estimate.tcl > build/checks/ir_final_bad_table.out 2>&1
+	grep -q "line not matched to the database: u_front.no_such_cell" build/checks/ir_final_bad_table.out
 
 # map of the detailed router's violations by place, layer and cell master (ROUTE_REPORT, default the
 # route stage's last report)

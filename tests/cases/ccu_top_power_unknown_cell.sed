@@ -1,0 +1,1 @@
+2s/^[^\t]*/u_front.no_such_cell/
