@@ -153,11 +153,17 @@ signoff ``drc``, ``lvs``   pass                           pass
 standard-cell area         8,021.8 um2                    8,054.4 um2
 =========================  =============================  =============================
 
-The corner spacing marker lies between a clock net with a non-default
-rule (``clknet_2_3_0_u_collector.u_queue_0.g_entry[0].entry_clk``) and
-``net5440`` at (336.864, 119.124) um. Sign-off notes that it holds such
-nets to the LEF's spacing, and the router reported no violation there.
-It was not traced further.
+The corner spacing marker lies between the clock net
+``clknet_2_3_0_u_collector.u_queue_0.g_entry[0].entry_clk`` and
+``net5440`` at (336.864, 119.124) um. Neither net has a non-default rule
+(the database gives 203 nets with one, this clock net not among them).
+The clock net's M4 wire ends at a V4 via at (336.828, 119.148) um, and
+``net5440`` has a 72 nm M4 jog from 336.897 to 336.969 um on the track
+below (y = 119.100 um), so the two line ends face each other across one
+track. The M4 rule asks 40 nm between convex corners. Sign-off's check
+runs the router's own rule checker on the whole die in tiles, while the
+router reported no violation at the end of its last pass, and why the two
+differ was not found.
 
 What was not checked
 --------------------

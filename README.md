@@ -154,8 +154,8 @@ the planned total.
   without its ECO) misses hold at FF by 4.0 ps (9 endpoints) and at TT by
   0.7 ps (one input port into the skid buffer), the slew limit on 69 pins
   at SS, port skew on one port register (89.4 ps at SS against 58.8 ps),
-  and one M4 corner spacing marker next to a clock net with a non-default
-  rule, which the router did not report and which is not yet traced. LVS
+  and one M4 corner spacing marker between the line ends of a clock net and
+  a signal net one track apart, which the router did not report. LVS
   and the kit's deck pass. Each miss stands in `signoff/pending`.
 - The ECO stage of the top has not completed on any run. Moved into the
   route stage's session it works on the partition, but there its detailed
