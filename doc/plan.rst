@@ -16,10 +16,9 @@ partition ``ccu_bank`` is hardened once and placed eight times, as
 lies in a spine between two rows of four partitions and holds the staging
 buffer, dispatch, column merges, collector, register ring and control. What
 is seen at the ports and registers is specified in Dunmore-CCU interface.
-Measured figures name the run that produced them. Bank runs are listed in the
-runs table, and top runs in the run record ccu_top placement. A figure that
-rests on the placed, not routed, partition or on the typical-only SRAM view
-is marked as an estimate.
+Measured figures name the run that produced them, and the runs of both
+levels are listed in the runs table. A figure that rests on the placed, not
+routed, partition or on the typical-only SRAM view is marked as an estimate.
 
 Units
 -----
@@ -33,8 +32,11 @@ Instance                          Module                  Contents
                                                           eviction, dispatch register, credit counters, clear
                                                           insertion, spine register
 ``u_bank_0`` to ``u_bank_7``      ``ccu_bank``            queue, read, check, merge and write of 512 records
-(clamps)                          ``ccu_clamp``           one on every output of ``u_bank_4`` to ``u_bank_7``
+``u_clamp_4`` to ``u_clamp_7``    ``ccu_clamp``           one AND gate on each of the 137 outputs of ``u_bank_4``
+                                                          to ``u_bank_7``
 ``u_column_0`` to ``u_column_3``  ``ccu_column_merge``    column c merges bank c (south) and bank c+4 (north)
+``u_spine_0``, ``u_spine_1``      ``ccu_spine_register``  spine register of columns 0 and 1, beats east and
+                                                          credits west
 ``u_collector``                   ``ccu_collector``       four-way round robin, collector register, egress output
                                                           register
 ``u_control``                     ``ccu_control``         registers and counters in ``clk``, core half of the ring
@@ -95,6 +97,10 @@ The staging pipeline has three stages:
   one-hot hit.
 * S2 reads the hit entry, merges the event into it and writes it back, or
   allocates a free entry.
+
+S1's hit register (``s2_hit``) drives the control logic of S2. Five copies
+of it, one for each record field group, drive the read of the hit entry, so
+that no register drives the whole 120-bit read mux.
 
 The pipeline stalls when the buffer is full, S1 misses and the bank of the
 oldest entry has no credit. In the cycle in which a stall ends, S1 compares
@@ -255,6 +261,12 @@ column merge register. It returns ``rsp_credit`` to a bank when a response
 leaves that bank's queue, and sends to the collector only with a collector
 credit in hand. Beats of the two west columns pass a spine register on
 their way east.
+
+The collector holds a queue for each column, and each column merge starts
+with one collector credit for each slot of its queue. The queues of columns
+0 and 1 hold 4 beats and those of columns 2 and 3 hold 2, because the west
+columns' beats and credits pass a spine register in each direction, which
+lengthens their credit loop by two cycles.
 
 The collector at the east end chooses among the four columns by a four-way
 round robin into the collector register and then the egress output
@@ -417,31 +429,46 @@ crossings.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5%
 OCV, 35 ps setup uncertainty and 10 ps hold uncertainty. Setup and hold are
-both repaired and checked at SS and at FF in all modes. The clock tree is
-built to the clock slew limit at SS, where slew is largest. Before the
-branches are balanced, every clock buffer or gate whose loads see more than
-45 ps at SS on the placement estimate is sized up, because the routed tree
-of top run 9 read about 10 ps more than that estimate. After detailed
-routing, an ECO stage at each level extracts the layout and repairs what it
-misses (at the partition hold at SS, TT and FF and the slew and capacitance
-limits, at the top also setup and the clock slew), legalizes only the new
-and resized cells and routes their nets again. A level that misses nothing
-is kept as routed. The slew at
-every pin of the clock tree (buffers, gates and clock pins) is read on the
-final layout at every corner and mode, and ``make signoff`` fails where one
-is over the limit.
+both repaired and checked at SS and at FF in all modes.
 
-External delays at the ports of ``ccu_top`` are as follows. Minimum
-external delays are 0.
+The slew at every pin of a clock tree (buffers, gates and clock pins) is
+limited to 60 ps. The tree is built to that limit at SS, where slew is
+largest, and ``make clock-slew`` reads the slew at every such pin of the
+final layout at every corner and mode, so that ``make signoff`` fails where
+one is over. Before the branches are balanced, every clock buffer or gate
+whose loads see more than 45 ps at SS on the placement estimate is sized up,
+because the routed tree of top run 9 read about 10 ps more than that
+estimate. A driver that reaches its largest size with its loads still over
+45 ps is split into two drivers that share the loads. A register that lies
+more than 40 um from its leaf buffer, or behind a repair buffer, is moved to
+the nearest leaf of its tree. Sign-off holds the clock arrivals at the port
+registers of each clock within 5% of its period (58.8 ps for ``clk``).
 
-===================================  ==============  =====================
-Ports                                Modes           External delay
-===================================  ==============  =====================
-``s_axis_*``                         functional      470 ps each way
-``egress_*``                         functional      530 ps each way
-``ring_in_*``, ``ring_out_*``        functional      5 ns
-every port                           ``scan_shift``  5 ns each way
-===================================  ==============  =====================
+After detailed routing, an ECO stage at each level extracts the layout and
+repairs what it misses (at the partition hold at SS, TT and FF and the slew
+and capacitance limits, at the top also setup and the clock slew),
+legalizes only the new and resized cells and routes their nets again. A
+level that misses nothing is kept as routed.
+
+External delays at the ports of ``ccu_top`` are counted from the mean
+clock arrival at the port registers of their clock. Minimum external delays
+are 0, inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs carry 4 fF.
+
+===========================================  ============  =============================  ==============
+Ports                                        Clock         ``eight_bank``, ``four_bank``  ``scan_shift``
+===========================================  ============  =============================  ==============
+``s_axis_*``                                 ``clk``       470 ps                         5 ns
+``egress_*``                                 ``clk``       530 ps                         5 ns
+``ring_in_*``, ``ring_out_*``                ``ring_clk``  5 ns                           5 ns
+``scan_in``, ``scan_out`` of chains 0 to 19  ``clk``       470 ps                         5 ns
+``scan_in``, ``scan_out`` of chain 20        ``ring_clk``  470 ps                         5 ns
+===========================================  ============  =============================  ==============
+
+The scan chain ends carry no data in the functional modes and take the
+ingress budget. ``rst_n`` and ``ring_rst_n`` carry no external delay. They
+assert asynchronously and are released through synchronizers, so their
+paths are bounded by one core period (1,176 ps) from the port with clock
+latency ignored, and they have no hold check.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -478,21 +505,24 @@ select and setup of the adjacent column merge, about 250 ps together, and
 leaves the rest for skew. The credit, count and scan outputs run the length
 of the spine to dispatch, control and the scan pins at its west end, so the
 top gets 800 ps for them. The bank's own use is the worst placed path of
-bank run 5 with ideal clocks. The shares have not yet been compared with
-the top's own timing of these paths.
+bank run 5 with ideal clocks. The shares are checked against the layout by
+flat timing (``make flat-timing``), which reads both levels' netlists and
+parasitics and judges the paths into and out of each partition and through
+each clamp as groups of their own. Every such group meets setup at SS on
+top run 11b (run record of top run 11b, Own checks).
 
 Modes
 -----
 
-==============  ============  ===========  ==========  =============================================
-Mode            Level         ``clk``      ring_clk    Conditions
-==============  ============  ===========  ==========  =============================================
-``eight_bank``  ``ccu_top``   1.176 ns     10 ns       both rails up, clamps off
-``four_bank``   ``ccu_top``   1.176 ns     10 ns       ``VDD_SW`` off, clamp pass held at 0
-``scan_shift``  ``ccu_top``   10 ns        10 ns       ``scan_mode`` and ``scan_enable`` high
-``functional``  ``ccu_bank``  1.176 ns                 ``scan_mode`` low
-``scan_shift``  ``ccu_bank``  10 ns                    ``scan_mode`` and ``scan_enable`` high
-==============  ============  ===========  ==========  =============================================
+==============  ============  ========  ============  ================================================================
+Mode            Level         ``clk``   ``ring_clk``  Conditions
+==============  ============  ========  ============  ================================================================
+``eight_bank``  ``ccu_top``   1.176 ns  10 ns         both rails up, clamps off, ``scan_mode`` and ``scan_enable`` low
+``four_bank``   ``ccu_top``   1.176 ns  10 ns         ``VDD_SW`` off, clamp pass held at 0
+``scan_shift``  ``ccu_top``   10 ns     10 ns         ``scan_mode`` and ``scan_enable`` high
+``functional``  ``ccu_bank``  1.176 ns                ``scan_mode`` and ``scan_enable`` low
+``scan_shift``  ``ccu_bank``  10 ns                   ``scan_mode`` and ``scan_enable`` high
+==============  ============  ========  ============  ================================================================
 
 In ``four_bank`` the clamp pass net is set to 0 by case analysis, so paths
 from banks 4 to 7 end at the clamps. The case is set ahead of the port
@@ -600,15 +630,16 @@ Floorplan
 ---------
 
 The top is a rectangle of 431.892 by 230.580 um (99,585 um2, against the
-outline goal of 100,000 um2), running west to east. The south row holds banks 0 to 3 from west to east. The north row
-holds banks 4 to 7 mirrored about the x axis (MX), so bank n+4 faces bank n
-across the spine and the pins of all partitions face it. ``ccu_bank`` is
-hardened once with its signal pins on its north edge, and the north row
-places it MX. Channels between partitions are 6 um, within the limit of
-10 um, and hold no top cells, because rows exist only in the spine, 1.62 um
-clear of the partitions. The grid's M5 and M6 straps end 0.1 um beyond the
-outer rows' rails, so that the band between those rails and the partitions'
-pin edges is left to the wires into the partitions' M5 pins.
+outline goal of 100,000 um2), running west to east. The south row holds
+banks 0 to 3 from west to east. The north row holds banks 4 to 7 mirrored
+about the x axis (MX), so bank n+4 faces bank n across the spine and the
+pins of all partitions face it. ``ccu_bank`` is hardened once with its
+signal pins on its north edge, and the north row places it MX. Channels
+between partitions are 6 um, within the limit of 10 um, and hold no top
+cells, because rows exist only in the spine, 1.62 um clear of the
+partitions. The grid's M5 and M6 straps end 0.1 um beyond the outer rows'
+rails, so that the band between those rails and the partitions' pin edges is
+left to the wires into the partitions' M5 pins.
 
 The spine is 52.92 um (196 rows) tall and holds from west to east the
 ingress pins and ``clk`` entry, the staging buffer, dispatch and ring node,
@@ -617,16 +648,14 @@ collector and egress pins at the east end. The ring enters on the west edge
 and leaves on the east edge. Port pins lie on M4 and M6 at the west and east
 edges of the spine, placed after the power grid and clear of every M6 strap
 end by twice the layer's spacing and one pitch, and the pin stage fails if a
-pin lies within a supply shape's spacing. The spine is sized for 32% of the top's cell
-area after the scan swap, which the clock tree, repair and routing bring to
-about the 37% at which the partition routes clean. At 45%, the routed spine
-of top run 9 held 53% of its row area, and the detailed router's first
-pass left 22,950 violations, mostly pin access on M2 and M3 (run record
-ccu_top routing convergence). Every cell is legalized with one free site on
-each side, and every scan flip-flop with two. Its horizontal tracks are checked against its busiest cut, between
-columns 2 and 3. That cut carries about 540 signals (the request bus and
-the beats of three columns) against about 710 M4 and 530 M6 tracks, and the
-trial global route of top run 3 shows no overflow on M2 to M7.
+pin lies within a supply shape's spacing. The spine's height is derived in
+Sizes and margins. Every cell is legalized with one free site on each side,
+and every scan flip-flop with two. The spine's horizontal tracks are checked
+against its busiest cut, between columns 2 and 3. That cut carries about 540
+signals (the request bus and the beats of three columns) against about 710
+M4 and 530 M6 tracks, and the trial global route of top run 3 showed no
+overflow on M2 to M7. Top runs 11b and 12 route with no violation left by
+the router.
 
 The partition is 101.466 by 84.780 um (bank run 5). Its four macros stand
 on the edge away from the spine as two pairs placed back to back, each pair
@@ -681,27 +710,37 @@ since its 16 SRAMs alone draw 48 mW over about 0.034 mm2. ``VDD`` is checked
 at the eight-bank and at the four-bank peak, because banks 0 to 3 work
 twice as hard in four-bank mode.
 
-Inside the partition, sign-off's ``ir`` check on the workload run, with every
-SRAM at 3 mW, reads 0.270% on ``VDD`` and 0.272% on ``VSS`` (bank run 9)
-against the 0.3% share.
+The top's drop is computed by ``make ir-final-top`` on the routed top,
+which feeds each net at its own bumps and loads it with the partitions'
+sign-off power on the workload run, every SRAM at 3 mW, and the top's own
+cells at their sign-off power on the same run. Banks 0 to 3 take their
+logic power twice at the four-bank peak, and banks 4 to 7 no load. The
+partition's drop is that of sign-off's ``ir`` check. Sign-off analyses the
+partition only at its eight-bank load, and its four-bank drop is taken as
+twice that, a bound, since no current more than doubles. ``make ir-maps``
+adds the two levels and scales the sum by 1.25 against the limit.
 
-The top's drop was estimated on the placed top of run 3 at a stated
-activity of 0.1, with each partition's logic power taken from the placed
-bank without a clock tree (run record ccu_top static IR estimate). All
-figures are estimates.
+The figures below come from top run 12 (routed, before its ECO) and bank run
+12 (run record Static IR drop of both rails on top run 9 and bank run 12,
+The top's cells at the workload's power). They rest on the stated 3 mW for
+each SRAM, whose view is typical only, so they are estimates. The
+percentages are of 0.63 V.
 
-=========  ==========  =========  ========
-Mode       Net         Drop (mV)  Drop (%)
-=========  ==========  =========  ========
-eight      ``VDD``     10.78      1.71
-eight      ``VDD_SW``  9.63       1.53
-eight      ``VSS``     7.91       1.26
-four       ``VDD``     13.14      2.09
-four       ``VSS``     9.24       1.47
-=========  ==========  =========  ========
+=========  ==========  =========  ===============  ================  ================
+Mode       Net         Top (%)    Partition (%)    Sum x 1.25 (%)    Limit (%)
+=========  ==========  =========  ===============  ================  ================
+eight      ``VDD``     1.26       0.135            1.74              3
+eight      ``VDD_SW``  1.27       0.135            1.76              3
+eight      ``VSS``     1.12       0.161            1.60              3
+four       ``VDD``     1.36       0.269 (bound)    2.03              3
+four       ``VSS``     1.20       0.321 (bound)    1.90              3
+=========  ==========  =========  ===============  ================  ================
 
-``VDD`` at the four-bank peak is 0.1 mV inside the top's share of 13.2 mV,
-which the estimate cannot promise. The sign-off ``ir`` check has not run.
+Every rail holds the limit, and the top stays within its share of 2.1%.
+The partition's four-bank bound on ``VSS`` is over its share of 0.3%,
+while the sum stays within the limit. Sign-off's own ``ir`` check passes
+on the partition (bank run 12) and on the eight-bank mode of the top
+(top run 11b).
 
 Scan
 ----
@@ -710,14 +749,16 @@ Every flip-flop is replaced by an SDFH scan flip-flop after synthesis, and
 the outlines are sized from the netlist after this swap, since SDFH
 flip-flops are 25% larger than plain ones. Each partition has two chains
 with their own pins, and the top brings each chain to a separate top-level
-pair, 21 in all (Dunmore-CCU interface, Ports of ccu_top). Every chain stays
-within one clock and one rail, and a chain of a north partition reaches the
-always-on top only through a clamp. Every chain ends on a register that
-reset clears (``bank_rst_q`` and ``u_init.ready`` in a partition, a
-synchronous-reset register in the top), so that ``scan_out`` is known after
-reset, and no chain ends on a synchronizer's first stage. In ``scan_mode`` the reset
-synchronizers are bypassed, the clamps pass, and the clock gates follow
-``scan_enable``. Scan test needs both rails up.
+pair, 21 in all (Dunmore-CCU interface, Ports of ccu_top). A partition's
+chains hold 1,133 flip-flops each. Chain 20 holds the top's 122 ``ring_clk``
+flip-flops, and chains 16 to 19 share its ``clk`` flip-flops evenly. Every
+chain stays within one clock and one rail, and a chain of a north partition
+reaches the always-on top only through a clamp. Every chain ends on a
+register that reset clears (``bank_rst_q`` and ``u_init.ready`` in a
+partition, a synchronous-reset register in the top), so that ``scan_out`` is
+known after reset, and no chain ends on a synchronizer's first stage. In
+``scan_mode`` the reset synchronizers are bypassed, the clamps pass, and the
+clock gates follow ``scan_enable``. Scan test needs both rails up.
 
 The top's chains are first stitched by location after a rough placement.
 Once the clock tree is built, each chain keeps its flip-flops, its order by
@@ -732,32 +773,34 @@ Sizes and margins
 -----------------
 
 The first synthesis and placement gave far fewer cells in total than
-planned, with fewer in each partition and more in the top. The planned sizes are therefore corrected to the
-measured ones, and the design is neither padded with logic nor cut in
-function to reach the planned total.
+planned, with fewer in each partition and more in the top. The planned
+sizes are therefore corrected to the measured ones, and the design is
+neither padded with logic nor cut in function to reach the planned total.
+Routed counts include the clock trees and repair buffers and leave out
+taps and fill.
 
-==============  =========  =============================  ======================  ==============================
-Level           Planned    Measured cells                 Macros                  Outline
-==============  =========  =============================  ======================  ==============================
-``ccu_bank``    22,000     9,574 placed (bank run 5)      4 ``fakeram_256x64``    101.466 x 84.780 um
-``ccu_top``     18,000     36,434 own, placed at 16       none                    431.892 x 211.950 um
-                           entries (top run 3)                                    (estimate)
-total           194,000    about 114,500 at 20 entries    32
-                           (estimate)
-==============  =========  =============================  ======================  ==============================
+==============  =========  ===================================  ======================  ======================
+Level           Planned    Measured cells                       Macros                  Outline
+==============  =========  ===================================  ======================  ======================
+``ccu_bank``    22,000     9,574 placed (bank run 5),           4 ``fakeram_256x64``    101.466 x 84.780 um
+                           12,028 routed (bank run 12)
+``ccu_top``     18,000     38,329 own, placed (top run 5),      none                    431.892 x 230.580 um
+                           50,001 own, routed (top run 11b)
+total           194,000    146,225 routed                       32
+==============  =========  ===================================  ======================  ======================
 
 The partition synthesizes to 9,643 cells (2,266 flip-flops), and placement
 removes synthesis buffers and adds 1,156 taps. The top synthesizes to
-36,995 cells of its own at 16 entries (10,673 flip-flops). Its largest part
+38,572 cells of its own at 20 entries (11,389 flip-flops). Its largest part
 is the response side: about 12,900 cells in the eight response queues of
 the column merges and 6,050 in the collector.
 
 ``STAGE_ENTRIES`` is 20, the largest value accepted, because it brings the
-total nearest 194,000. At 16 entries the placed total is about 113,300
-cells, and 20 entries add about 1,200. The top has not yet been built at 20
-entries, so its size and the timing of the S1 compare across 20 entries
-are not measured. The staging logic alone (``ccu_front``, generic cells
-from yosys) grows as follows.
+total nearest 194,000. The placed total was about 113,000 cells at 16
+entries (top run 4) and about 114,900 at 20 (top run 5). The S1 compare
+across 20 entries meets setup at SS with the rest of the top (top run 11b).
+The staging logic alone (``ccu_front``, generic cells from yosys, before
+the hit select was copied) grows as follows.
 
 =======  =============  ==========
 Entries  Generic cells  Flip-flops
@@ -779,16 +822,17 @@ placement of bank run 5.
 The top's width is four partitions (405.864 um), three channels (18 um) and
 a margin of 4 um at each end, rounded up to a whole site, which is
 431.892 um. The spine holds the top's cell area after the scan swap
-(6,325 um2 at 16 entries) at 45% utilization over the 423.892 um between
-the margins, which is 33.16 um, plus 0.54 um clear of each partition row,
-rounded up to 127 rows of 0.27 um (34.29 um). The 45% leaves room for the
-clock tree, repair buffers and the broadcast buses. The height is two
-partitions (169.56 um), the spine and a margin of 4 um at each edge, with
-the south row's top edge and the die's top edge on the row grid, which is
-211.950 um. The top outline rests on the abstract of the placed, not
-routed, partition and on the 16-entry netlist, so it is an estimate, and it
-is derived again when the top is built at 20 entries (run record ccu_top
-floorplan and power grid).
+(6,720 um2 at 20 entries) at 32% utilization over the 423.892 um between
+the margins, which is 49.54 um, plus 1.62 um clear of each partition row,
+rounded up to 196 rows of 0.27 um (52.92 um). The clock tree, repair
+buffers and the broadcast buses bring the 32% to about the 37% at which
+the partition routes clean. At 45%, the routed spine of top run 9 held 53%
+of its row area, and the detailed router's first pass left 22,950
+violations, mostly pin access on M2 and M3 (run record Top run 10, routing
+convergence). The height is two partitions (169.56 um), the spine and a
+margin of 4 um at each edge, with the south row's top edge and the die's
+top edge on the row grid, which is 230.580 um. The outline rests on the
+abstract of the routed partition and on the netlist at 20 entries.
 
 Verification
 ------------
@@ -802,6 +846,34 @@ measures the eviction latency of every bank. A partition testbench drives
 the ports of one ``ccu_bank`` and checks its responses, including the
 response port in idle cycles, which the top sees only through the column
 merges. Sign-off counts it for the partition's mutants and coverage.
+
+Own checks
+~~~~~~~~~~
+
+Sign-off checks each level's testbench runs on RTL and netlists,
+equivalence, timing in every mode, the layout and static IR drop. The
+project's own checks cover the rest, and ``make signoff`` runs them after
+both levels have reached GDS and, for the IR checks, after the top's
+sign-off.
+
+=========================  ====================================================================
+Target                     Check
+=========================  ====================================================================
+``scan-flush-full``        a random stream shifted through all 21 chains of the final top with
+                           the partitions' netlists, compared bit for bit
+``reset-xsim-bank``,       four-state simulation (Icarus) in which no control output is unknown
+``reset-xsim-top``         after a reset of the minimum length
+``clamp-xsim``             four-bank traffic through a power cycle of the north row with the
+                           outputs of banks 4 to 7 unknown, and no unknown at an always-on
+                           flip-flop or port
+``flat-timing``            setup and hold across the hierarchy, with each partition boundary
+                           and clamp as a group of its own
+``clock-slew``             slew at every pin of every clock tree, at every corner and mode
+``level-metrics``          cells, utilization and SLVT share of each level and of the whole
+``upf-read``               the UPF read by OpenROAD on the synthesized top
+``ir-final-top``,          static drop of the top at the eight-bank and four-bank peaks, and the
+``ir-maps``                sum over both levels at 1.25 times the peak
+=========================  ====================================================================
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -886,4 +958,7 @@ The RTL is frozen at commit 134538a. The first whole sign-off runs of both
 levels and the own checks called for no RTL change: their misses lay in the
 flow, the testbench's start of reset and the power grid (runs record). A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, and is recorded with it.
+test, and is recorded with it. The RTL has changed once since, in
+``ccu_front`` only, where the hit select was copied for each record field
+group after top run 9 missed setup on it (Dunmore-CCU design review, Later
+changes).
