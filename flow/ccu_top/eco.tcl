@@ -1,10 +1,11 @@
 # ECO on the routed top, sourced by the route stage in the router's own session
 
-# The extracted parasitics reach the timer only through a SPEF file.
-proc extract_and_report {stage} {
-  extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
+# A saved database is extracted in a session of its own, so that this session keeps the router's
+# patches, and the timer reads the SPEF.
+proc extract_and_report {stage database} {
   set spef [file rootname $::env(TOP_RESULT)]_$stage.spef
-  write_spef $spef
+  exec -ignorestderr env EXTRACT_DATABASE=$database EXTRACT_RULES=$::env(TOP_PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -log [file rootname $spef].log flow/common/extract.tcl > /dev/null
   foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
   }
@@ -67,7 +68,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
 # extracted routed design
 # A routed top that meets setup, hold at every corner, the clock slew target and the electrical
 # limits, with no register behind a repair buffer, is kept as it is.
-set before [extract_and_report eco_routed]
+set before [extract_and_report eco_routed $::env(TOP_ROUTED)]
 set clean [expr {[dict get $before electrical] == 0 && [llength $far_sinks] == 0}]
 foreach corner {slow typical fast} {
   lassign [dict get $before $corner] wns tns hold slew
@@ -208,5 +209,5 @@ if {![design_is_routed]} {
 }
 global_connect
 
-set after [extract_and_report eco_repaired]
 write_db $::env(TOP_RESULT)
+set after [extract_and_report eco_repaired $::env(TOP_RESULT)]
