@@ -16,7 +16,7 @@ PLATFORM_VARIABLES := PLATFORM_DIR PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS 
   BC_NLDM_LIB_FILES ADDITIONAL_LIBS TAP_CELL_NAME DONT_USE_CELLS MAKE_TRACKS
 
 .PHONY: all bank lint-bank platform-bank synth-bank floorplan-bank pdn-bank scan-bank place-bank \
-  check-bank early-bank image-bank clean-bank do-platform-bank do-synth-bank cts-bank route-bank eco-bank gds-bank
+  check-bank early-bank image-bank clean-bank do-platform-bank do-synth-bank cts-bank route-grt-bank route-bank eco-bank gds-bank
 
 all: bank
 
@@ -82,20 +82,24 @@ cts-bank: place-bank
 	  flow/ccu_bank/corners.tcl flow/ccu_bank/cts.tcl -- \
 	  env $(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/6_cts.log flow/ccu_bank/cts.tcl
 
-route-bank: cts-bank
-	$(STAGE) $(BANK)/7_route.odb $(BANK)/6_cts.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
+route-grt-bank: cts-bank
+	$(STAGE) $(BANK)/7_1_grt.odb $(BANK)/6_cts.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
 	  flow/ccu_bank/corners.tcl flow/ccu_bank/route.tcl -- \
-	  env $(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/7_route.log flow/ccu_bank/route.tcl
+	  env $(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/7_1_grt.log flow/ccu_bank/route.tcl
 
 # the fakeram has no layout, so it stays an empty cell in the GDS
 BANK_GDS_LIBS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# hold at three corners and slew on the extracted partition, repaired and routed again only where missed
-eco-bank: route-bank
-	$(STAGE) $(BANK)/7_2_eco.odb $(BANK)/7_route.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
-	  flow/ccu_bank/corners.tcl flow/ccu_bank/eco.tcl -- \
+# Detailed routing and the ECO after it run in one session, since the router routes again only the
+# changes made in the session that routed the design. The ECO repairs hold at three corners and slew
+# on the extracted partition where they are missed. The routed database is saved before the ECO.
+route-bank: route-grt-bank
+	$(STAGE) $(BANK)/7_2_eco.odb $(BANK)/7_1_grt.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
+	  flow/ccu_bank/corners.tcl flow/ccu_bank/detail.tcl flow/ccu_bank/eco.tcl -- \
 	  env $(BANK_ENV) BANK_TYPICAL_LIBS="$(call top_libs,TT) $(TOP_LIB_DIR)/fakeram_256x64.lib" \
-	  $(OPENROAD) -log $(BANK)/logs/7_2_eco.log flow/ccu_bank/eco.tcl
+	  $(OPENROAD) -log $(BANK)/logs/7_route.log flow/ccu_bank/detail.tcl
+
+eco-bank: route-bank
 
 gds-bank: eco-bank
 	$(STAGE) $(BANK)/8_final.odb $(BANK)/7_2_eco.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \

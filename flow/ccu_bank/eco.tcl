@@ -1,30 +1,11 @@
-source flow/common/setup.tcl
-source flow/common/netlist_report.tcl
-source flow/ccu_bank/settings.tcl
-source flow/ccu_bank/corners.tcl
+# ECO on the routed partition, sourced by the route stage in the router's own session
 
-# three corners, so that hold is judged at TT as well as at FF
-define_corners slow typical fast
-foreach {corner libs} [list slow $::env(LIB_FILES) typical $::env(BANK_TYPICAL_LIBS) \
-  fast [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]] {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(BANK_DIR)/7_route.odb
-apply_dont_use
-set ::clock_tree_built 1
-read_constraints $::env(BANK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set clock_min_layer M4
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-set block [ord::get_db_block]
-
-# The extracted parasitics reach the timer only through a SPEF file.
-proc extract_and_report {stage} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A saved database is extracted in a session of its own, so that this session keeps the router's
+# patches, and the timer reads the SPEF.
+proc extract_and_report {stage database} {
   set spef $::env(BANK_DIR)/7_2_eco_$stage.spef
-  write_spef $spef
+  exec -ignorestderr env EXTRACT_DATABASE=$database EXTRACT_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -log [file rootname $spef].log flow/common/extract.tcl > /dev/null
   set worst_hold 1e9
   foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
@@ -44,11 +25,11 @@ proc extract_and_report {stage} {
 }
 
 # A routed partition with hold met at every corner and no slew or capacitance miss is kept as it is.
-lassign [extract_and_report eco_routed] worst_hold electrical
+lassign [extract_and_report eco_routed $::env(BANK_DIR)/7_route.odb] worst_hold electrical
 if {$worst_hold >= 0 && $electrical == 0} {
   puts "eco: hold met at every corner and no electrical miss, no change"
-  file copy -force $::env(BANK_DIR)/7_route.odb $::env(BANK_DIR)/7_2_eco.odb
-  exit
+  save_stage $::env(BANK_DIR)/7_2_eco.odb
+  return
 }
 
 # repairs on the extracted parasitics, scan_enable free so that shift paths are repaired too
@@ -104,8 +85,9 @@ if {![design_is_routed]} {
 }
 global_connect
 check_supplies $power_net $ground_net
-lassign [extract_and_report eco_repaired] worst_hold electrical
+save_stage $::env(BANK_DIR)/7_2_eco.odb
+lassign [extract_and_report eco_repaired $::env(BANK_DIR)/7_2_eco.odb] worst_hold electrical
 if {$worst_hold < 0} {
+  file delete $::env(BANK_DIR)/7_2_eco.odb
   error [format "hold %.1f ps after the ECO" $worst_hold]
 }
-save_stage $::env(BANK_DIR)/7_2_eco.odb

@@ -34,7 +34,6 @@ global_connect
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report 7_grt_electrical.rpt]
 set routed [report_corners repaired_global_route]
-save_stage $::env(BANK_DIR)/7_1_grt.odb
 
 # Detailed routing starts only with timing nearly met on the global routes, because its own repair
 # options are few.
@@ -46,20 +45,4 @@ foreach corner {slow fast} {
     error [format "global route at %s: WNS %.1f ps, hold %.1f ps, detailed routing not started" $corner $wns $hold]
   }
 }
-
-# antennas
-# ASAP7's technology LEF states no antenna rules, so this normally finds nothing
-repair_antennas
-check_antennas -report_file [stage_report 7_antenna_grt.rpt]
-
-# detailed route
-detailed_route -output_drc [stage_report 7_route_drc.rpt] -output_maze [stage_report 7_route_maze.log] \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file [stage_report 7_antenna.rpt]
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
-global_connect
-check_supplies $power_net $ground_net
-
-save_stage $::env(BANK_DIR)/7_route.odb
+save_stage $::env(BANK_DIR)/7_1_grt.odb
