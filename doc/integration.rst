@@ -13,8 +13,9 @@ Views
 
 ``make views`` writes the integration views of ``ccu_top`` into
 ``build/ccu_top/handoff`` from the final routed databases of both levels.
-It reads ``TOP``/8_final.odb and ``BANK``/8_final.odb with their SPEF and
-GDS, and the partition's abstracts in ``TOP``/views. Other runs are named
+It reads ``build/ccu_top/8_final.odb`` and ``build/ccu_bank/8_final.odb``
+with their SPEF and GDS, and the partition's abstracts in
+``build/ccu_top/views``. Other runs are named
 by ``HANDOFF_TOP_DATABASE``, ``HANDOFF_BANK_DATABASE``, ``HANDOFF_TOP_SPEF``,
 ``HANDOFF_BANK_SPEF``, ``HANDOFF_TOP_GDS`` and ``HANDOFF_BANK_VIEWS``. No
 flow stage is run again. ``make views-readback`` then reads every view
@@ -30,7 +31,8 @@ File                          Built by                                        Us
 ``ccu_top_TT.lib``,           a corner, top SPEF, partitions by their         see Timing models
 ``ccu_top_FF.lib``            Liberty views
 ``ccu_top.v``                 ``write_verilog`` of the top's database,        gate-level simulation, equivalence, and timing
-                              fill removed                                    of modes the models leave out
+                              fill and decap cells removed, so not an         of modes the models leave out
+                              LVS netlist
 ``ccu_bank.v``                ``write_verilog`` of the partition's database   as above, for the eight partition instances
 ``ccu_top.spef``              the flow's extraction of the top                with ``ccu_top.v``
 ``ccu_bank.spef``             the flow's extraction of the partition          with ``ccu_bank.v``, once for each instance
@@ -53,6 +55,13 @@ stream must take its layout from the memory's supplier. The SDC files
 source the sign-off tool's ``sdc.tcl`` for the port budgets' reference
 register (see Port budgets). The four-bank SDC reads the eight-bank one
 from its own folder, so the three files must stay together.
+
+The static drop of both rails and the clamp simulation go with the views,
+and ``make views`` builds neither. ``make ir-final-top`` writes the top's
+drops at the eight-bank and four-bank peaks to ``build/checks/ir_final``,
+``make ir-maps`` adds the partition's drops and writes
+``build/checks/ir_maps/summary.txt`` with a map of each rail, and ``make
+clamp-xsim`` writes its report to ``build/checks/clamp_xsim``.
 
 The figures in this document come from the set built from top run 11b
 and bank run 12, the partition run whose views top run 11b was built on,
@@ -95,8 +104,8 @@ Supplies and bumps
 ------------------
 
 ``VDD`` is the always-on core rail and feeds the spine and banks 0 to 3.
-``VDD_SW`` is the second core rail, at the same voltage, and feeds banks 4
-to 7 in the north row. The package regulator switches it. The bumps lie on
+``VDD_SW`` is the second core rail, at the same voltage (0.63 to 0.77 V,
+0.70 V nominal), and feeds banks 4 to 7 in the north row. The package regulator switches it. The bumps lie on
 a 50 um grid over the slice outline.
 
 ==============================  =========  ==========================
