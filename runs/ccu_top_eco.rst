@@ -165,6 +165,37 @@ runs the router's own rule checker on the whole die in tiles, while the
 router reported no violation at the end of its last pass, and why the two
 differ was not found.
 
+Extraction in the route session
+-------------------------------
+
+Bank run 13 rebuilt the partition's route stage from bank run 12's
+global route with the partition's ECO moved into the route session. Its
+detailed route came out the same as bank run 12's (the DEF written from
+``7_route.odb`` is identical), and its ECO found nothing to repair. The
+database that the ECO then saved was not the routed one, though. The
+ECO had extracted the design in the same session, and extraction orders
+every net's wire and drops the router's patches, as the finish stage
+already notes. Written out as DEF, ``7_route.odb`` holds 17,280 patch
+rectangles and the ECO's result 282, while the SPEF of both is the same.
+The top's ECO extracts in the same way before and after its repairs, so
+its detailed route started from wires without patches, and its result
+would have been written without them.
+
+Both ECO stages now extract a saved database in an OpenROAD session of
+their own (``flow/common/extract.tcl``) and read back only the SPEF. The
+route session's database is never extracted, and the top writes its
+result before extracting it for the report. Run on bank run 13's routed
+database, the partition's ECO now saves a database whose DEF is identical
+to that of ``7_route.odb``, 17,280 patch rectangles included.
+
+Some of the violations that the ECO's detailed route met in its first
+pass (341 on the partition trial, 601 on top run 12) may come from the
+dropped patches. How many was not measured, and the stage's run time on
+the top without them is not yet known. Top
+run 13's first attempt at its route stage was stopped 29 minutes into
+the first pass to take this fix, and the stage was started again from
+its global route.
+
 What was not checked
 --------------------
 
