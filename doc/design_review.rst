@@ -71,8 +71,9 @@ First review
      - high
      - The clamp enable is the clamp control AND NOT ``scan_mode``. Scan test
        runs with both rails up.
-     - scan shift simulation (every chain, random loads)
-     - planned
+     - scan shift simulation (every chain, random loads, ``make
+       scan-flush-full``)
+     - passes: all 21 chains with no mismatch (top run 11b with bank run 12)
    * - R6
      - With banks 4 to 7 held in reset after a core reset, the rule that no
        port accepts a transfer while any part is in reset keeps the slice
@@ -102,7 +103,10 @@ First review
        for a partition. The bump phase gives two rows over the north row.
      - IR estimate on the placed top (run record ccu_top static IR
        estimate), later signoff ``ir`` on both levels
-     - estimate: 2.09% on ``VDD`` at the four-bank peak against 2.1%
+     - estimate, passes: the top's ``VDD`` drop at the four-bank peak is 1.36%
+       against its 2.1% share, and the sum of both levels at 1.25 times the
+       peak 2.03% against 3% (top run 12 with bank run 12). Signoff ``ir``
+       passes on both levels
    * - R9
      - Utilization counted cells over the core less macros, so a partition
        planned at 53% is about 62% as the flow counts it.
@@ -264,10 +268,12 @@ of top run 9 and changes the staging front's RTL after its freeze.
      - The planned sizes are corrected to the measured ones, and the design is
        neither padded nor cut in function. ``STAGE_ENTRIES`` is 20, the value
        nearest the planned total. The outlines are derived from the netlists
-       (partition 101.466 by 84.780 um, top 431.892 by 211.950 um as an
-       estimate).
-     - bank run 5, top run 3, floorplan check script
-     - top not yet built at 20 entries
+       (partition 101.466 by 84.780 um, top 431.892 by 230.580 um at 20
+       entries).
+     - bank run 5, top runs 5 and 11b, floorplan check script, ``make
+       level-metrics``
+     - passes: 146,225 placed cells with the partitions at 20 entries (top
+       run 11b)
    * - R22
      - Top run 9 misses setup at SS by 51.3 ps in both functional modes from
        ``u_front.s2_hit[9]`` to ``u_front.u_entries.g_entry[14].record[67]``.
