@@ -90,6 +90,23 @@ request only with a credit in hand. The column merge holds 4 responses for
 each bank. A bank starts with 4 response credits after its reset and gets
 one back with each ``rsp_credit`` pulse.
 
+SRAM access
+~~~~~~~~~~~
+
+A bank keeps its records in four ``fakeram_256x64`` macros, and what their
+pins see is given here so that a model of the macro can check it. Record
+index bit 8 selects a pair of macros and bits [7:0] the address, and both
+macros of a pair are accessed together.
+
+When the bank's reset ends, the bank writes a zero word to addresses 0 to
+255 of every macro, one address a cycle in consecutive cycles. A reset
+during this initialization stops it, and the next initialization starts
+again at address 0. After that, each update and each clear reads the word
+of its record from its pair and writes the new word to the same pair and
+address exactly three cycles after the read. No macro is written at any
+other time. A bank in reset therefore writes nothing, apart from the write
+of an update whose read came before the reset.
+
 Formats
 -------
 

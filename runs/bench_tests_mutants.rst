@@ -96,3 +96,89 @@ release, the partition still catches 19 of 20 control mutants. The
 partition bench itself is not run by the ``bench`` check, and it passed
 on the design in the mutant check's runs without a mutant. Coverage,
 gate-level simulation and the rest of sign-off were not run.
+
+SRAM access monitor
+-------------------
+
+Partition mutants 10 and 20 and top mutant 102 change only what the
+macros see, and no bench case at the ports can show them. The benches may
+not reach inside the design, and a check that sees these mutants has to
+sit in the model of the macro. Dunmore-CCU interface, Ports of ccu_bank,
+SRAM access, now states what the macros see: the initialization after each
+reset, the read and write of each update and clear, and no other write.
+The project's model (``tests/fakeram_256x64.sv``) checks this at its own
+pins. Once it has seen a whole initialization, every write must either be
+the next write of an initialization (a zero word, address 0 first, then
+one address a cycle) or come three cycles after a read of its address.
+Any other write stops the run with ``$error``. Mutant 10 turns each read
+of the upper pair into a write of ``u_sram_2``, and mutant 102 writes
+address 0 of the macros of bank 7 in every cycle of that bank's reset.
+Both break the rule.
+
+The sign-off configurations name no model for ``fakeram_256x64``. The
+``bench``, ``gatesim`` and ``mutants`` checks therefore simulate the kit's
+model, corrected to store writes, and the monitor does not run there, which
+leaves the mutant results unchanged. To show the monitor failing on both
+mutants, the same commands were run on a copy of each configuration, kept
+outside the repository and identical but for ``model =
+["tests/fakeram_256x64.sv"]`` under ``[[macro]] fakeram_256x64``. Every run
+passed on the design, and both mutants were caught:
+
+::
+
+    10,all,caught,"test=latency,seed=2",rtl/ccu_sram.sv:10: u_sram_2.write_en stuck at 1 at pin we_in of u_sram_2.u_macro
+    102,control,caught,"test=core_reset,seed=7","rtl/ccu_bank_init.sv:28: u_bank_7.u_output.u_store.rst_n stuck at 1 in '!ready && rst_n', in the logic of u_bank_7.u_init.init_write"
+    [2818000] %Error: fakeram_256x64.sv:54: Assertion failed in ccu_tb.dut.u_bank_7.u_sram_0.u_macro: write of 0000000000000000 at address 0, neither three cycles after a read of that address nor an initialization write
+
+For mutant 10 the monitor stopped the run at a write of ``u_bank_4.u_sram_2``
+at address 75.
+
+Mutant 20 stays a survivor. Only a stored word with a single error at
+record bit 7 shows it, and nothing in the design writes one, because
+``INJECT`` inverts bits 0 and 1 alone. The model would have to invert that
+bit in its array between two updates of a record, at the bench's request.
+It can take the request only through a package that it and the benches
+both compile. The reset, scan flush and clamp simulations compile this
+model without the bench's package, and while the configurations use the
+kit's model, a package in the model's own file is missing from the
+benches. That case can land only together with the configuration change.
+
+With the project's model, the twelve runs of the top's bench took 14.2 s
+in place of 4.9 s, mostly because of the model's 50 ps read-data delay. A
+build without that delay ran the ``fourbank`` run in 0.62 s, against 1.54 s
+with it and 0.41 s with the kit's model.
+
+Results
+~~~~~~~
+
+Every run used ``signoff run CONFIG -j 2 --only
+lock,design,bench,mutants``, with ``--out build/helper_mut_bank`` for
+``signoff/ccu_bank.toml`` and ``--out build/helper_mut_top`` for
+``signoff/ccu_top.toml``. Before is commit 7c4aa97, after is this change
+with the configurations unchanged, and the last column is the trial on the
+configuration copies that name the project's model. Run times are
+wall-clock on two cores of a shared machine. They varied by up to two
+thirds between runs of the same code.
+
+==========  ===============================  ===========  ===========  ===========
+Level       Figure                           Before       After        With model
+==========  ===============================  ===========  ===========  ===========
+ccu_bank    bench runs passed                12 of 12     12 of 12     12 of 12
+ccu_bank    mutants caught, all              28 of 30     28 of 30     29 of 30
+ccu_bank    mutants caught, control          20 of 20     20 of 20     20 of 20
+ccu_bank    survivors                        10, 20       10, 20       20
+ccu_bank    twelve bench runs                4.2 s        7.0 s        10.8 s
+ccu_bank    whole command                    5 min 7 s    5 min 59 s   6 min 21 s
+ccu_top     bench runs passed                12 of 12     12 of 12     12 of 12
+ccu_top     mutants caught, all              30 of 30     30 of 30     30 of 30
+ccu_top     mutants caught, control          19 of 20     19 of 20     20 of 20
+ccu_top     survivors                        102          102          none
+ccu_top     twelve bench runs                4.9 s        6.7 s        14.2 s
+ccu_top     whole command                    8 min 49 s   10 min 29 s  11 min 48 s
+==========  ===============================  ===========  ===========  ===========
+
+The monitor was also compiled with Icarus (``iverilog -g2012``) on its
+own. The reset, scan flush and clamp simulations, which use this model,
+were not run, nor were coverage, gate-level simulation and the rest of
+sign-off. The partition bench passed in the trial's mutant runs without a
+mutant.

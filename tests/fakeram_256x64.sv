@@ -27,4 +27,54 @@ module fakeram_256x64 (
     end
   end
 
+  // access monitor
+  // The checks start after the first whole initialization, because the writes before the first
+  // reset come from an unknown start state. An unknown pin stops them until the next one.
+  bit checking = 1'b0;
+  int init_next = -1;
+  bit last_after_read = 1'b0;
+  bit [2:0] read_seen = '0;
+  logic [7:0] read_address [3];
+  bit after_read;
+  bit starts;
+  bit continues;
+
+  always @(posedge clk) begin
+    if ($isunknown({ce_in, we_in}) || (ce_in && $isunknown(addr_in))) begin
+      checking = 1'b0;
+      init_next = -1;
+      last_after_read = 1'b0;
+      read_seen = '0;
+    end else begin
+      if (ce_in && we_in) begin
+        after_read = read_seen[2] && read_address[2] == addr_in;
+        starts = wd_in == 64'd0 && addr_in == 8'd0 && (init_next < 0 || last_after_read);
+        continues = wd_in == 64'd0 && init_next >= 0 && int'(addr_in) == init_next;
+        if (checking && !after_read && !starts && !continues) begin
+          $error("write of %h at address %0d, neither three cycles after a read of that address nor an initialization write",
+                 wd_in, addr_in);
+        end
+
+        // a zero word at address 0 may start an initialization, and a clear can look the same
+        if (wd_in == 64'd0 && addr_in == 8'd0) begin
+          init_next = 1;
+        end else if (continues) begin
+          init_next = (addr_in == 8'd255) ? -1 : int'(addr_in) + 1;
+          checking |= addr_in == 8'd255;
+        end else begin
+          init_next = -1;
+        end
+        last_after_read = after_read;
+      end else begin
+        init_next = -1;
+        last_after_read = 1'b0;
+      end
+
+      read_seen = {read_seen[1:0], ce_in && !we_in};
+      read_address[2] = read_address[1];
+      read_address[1] = read_address[0];
+      read_address[0] = addr_in;
+    end
+  end
+
 endmodule
