@@ -33,8 +33,8 @@ Port                   Dir  Width  Clock         Function
 ``ring_out_data``      out  8      ``ring_clk``  frame byte, driven from a register
 ``scan_enable``        in   1                    scan shift enable
 ``scan_mode``          in   1                    scan test mode
-``scan_in``            in   21                   scan chain inputs
-``scan_out``           out  21                   scan chain outputs
+``scan_in``            in   21     see below     scan chain inputs
+``scan_out``           out  21     see below     scan chain outputs
 =====================  ===  =====  ============  ==========================================
 
 Inputs are sampled on the rising edge of their clock. ``scan_enable`` and
@@ -42,7 +42,8 @@ Inputs are sampled on the rising edge of their clock. ``scan_enable`` and
 
 Scan chains 2n and 2n+1 run through bank n (``u_bank_n``), chains 16 to 19
 through the ``clk`` flip-flops of the top, and chain 20 through its
-``ring_clk`` flip-flops. In the RTL the chains of the top are not stitched
+``ring_clk`` flip-flops. The ends of chains 0 to 19 are timed against
+``clk`` and those of chain 20 against ``ring_clk``. In the RTL the chains of the top are not stitched
 and their ``scan_out`` bits are tied low. The chains of banks 4 to 7 reach
 ``scan_out`` through the clamps.
 
@@ -67,8 +68,8 @@ Port                       Dir  Width  Function
 ``rsp_credit``             in   1      one response slot freed in the column merge
 ``count_corrected``        out  1      pulse: a word read from the SRAM had a single-bit error
 ``count_uncorrectable``    out  1      pulse: a word read from the SRAM was uncorrectable
-``inject_single``          in   1      pulse: put a single-bit error into the next update write
-``inject_double``          in   1      pulse: put a double-bit error into the next update write
+``inject_single``          in   1      pulse: single-bit error into the next update or clear write
+``inject_double``          in   1      pulse: double-bit error into the next update or clear write
 ``scan_enable``            in   1      scan shift enable
 ``scan_mode``              in   1      scan test mode
 ``scan_in``                in   2      scan chain inputs
@@ -234,9 +235,9 @@ A write to ``INJECT`` arms one error for the next write of an update or a
 clear in the named bank. A single error inverts record bit 0 of the stored
 word, a double error inverts record bits 0 and 1. The injected error sits
 in the stored word only. If the next update of that record in the bank
-reads it from the SRAM, the error is found; if that update takes the value
-by the bypass (reads two cycles apart), the stored word is overwritten and
-the error is never seen. An armed error that meets a write of an uncorrectable
+reads it from the SRAM, the error is found. If that update takes the
+value by the bypass (reads two cycles apart), the stored word is
+overwritten and the error is never seen. An armed error that meets a write of an uncorrectable
 record is used up with no effect, because a third inverted bit could make
 the word decode as a corrected one.
 
@@ -320,7 +321,8 @@ Address  Name                      Access  Reset        Fields
 =======  ========================  ======  ===========  ==============================================
 
 Other addresses read as zero and ignore writes, and the frame is marked
-``done``. Unused bits read as zero.
+``done``. Unused bits read as zero. A read of ``CLEAR`` returns zero, and a
+write to ``STATUS`` changes nothing. Both frames are marked ``done``.
 
 ``CONTROL`` reset is four-bank mode with the clamps on and banks 4 to 7 in
 reset, which is safe whether ``VDD_SW`` is up or not. Bank n is initialized
@@ -409,4 +411,9 @@ two updates to one record in a bank                Applied in dispatch order. Th
 a clear and an update to one record                Applied in dispatch order.
 two banks at a column merge or the collector       Round robin. Order within each bank is kept.
 ring access and a core transfer to one register    Ordered within one ``clk`` cycle, as in Execution above.
+error reports of several banks in one cycle        Each is counted, so ``ERRORS_CORRECTED`` or
+                                                   ``ERRORS_UNCORRECTABLE`` can advance by up to 8 in one cycle.
+a write to ``INJECT`` and updates already in the   The order is free. The error goes into the first write of an
+named bank                                         update or a clear after the request reaches the bank, which
+                                                   can be an update dispatched before the ring write completed.
 =================================================  ===============================================================

@@ -16,6 +16,8 @@ sdc = ["constraints/ccu_bank.scan_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+# the project's model stores a write as the macro does and checks the order of every access
+model = ["tests/fakeram_256x64.sv"]
 
 # Every SRAM counts its full-rate 3 mW. The fakeram's Liberty gives 2.42 mW an instance on the workload run
 # (9.69 mW for four, sign-off power of bank run 7), and this figure is added to it.

@@ -5,6 +5,8 @@ patience = 3
 
 [[macro]]
 name = "fakeram_256x64"
+# the project's model stores a write as the macro does and checks the order of every access
+model = ["tests/fakeram_256x64.sv"]
 
 [files]
 synth = "build/ccu_top/1_synth.v"
