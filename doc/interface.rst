@@ -108,6 +108,15 @@ address exactly three cycles after the read. No macro is written at any
 other time. A bank in reset therefore writes nothing, apart from the write
 of an update whose read came before the reset.
 
+The macros are the ``u_macro`` instances of ``u_sram_0`` to ``u_sram_3``.
+Records 0 to 255 are kept in ``u_sram_0`` and ``u_sram_1``, and records 256
+to 511 in ``u_sram_2`` and ``u_sram_3``. The first macro of a pair holds
+word bits [63:0] and the second bits [127:64]. Word bits [119:0] are the
+record, bit for bit, and bits [127:120] its check bits (Dunmore-CCU plan,
+Memories). A single bit inverted in a stored word, check bits included, is
+a single-bit error as given in Errors. The next update or clear that uses
+the word from the SRAM finds it.
+
 Formats
 -------
 

@@ -182,3 +182,98 @@ own. The reset, scan flush and clamp simulations, which use this model,
 were not run, nor were coverage, gate-level simulation and the rest of
 sign-off. The partition bench passed in the trial's mutant runs without a
 mutant.
+
+Single-bit upset in the SRAM model
+----------------------------------
+
+With the configurations naming the project's model, partition mutant 20
+was the last survivor. It removes the correction of record bit 7 (Hamming
+position 12). ``INJECT`` inverts record bits 0 and 1 alone, so no stored
+word ever held a single error at that position, and no bench case could
+reach the mutant.
+
+The SRAM model now inverts one stored bit when a run asks for it with
+four plusargs: ``+upset_macro`` (the end of an instance path, matched
+against the model's own ``%m`` at a dot), ``+upset_address``,
+``+upset_bit`` and ``+upset_ns``. The named instance inverts that bit once,
+in the first write to the address at or after that time. Without the
+plusargs every write is stored as before, and the access monitor, which
+checks only the pins, is unchanged. No package is needed, so the reset,
+scan flush and clamp simulations still compile the model alone.
+
+The partition bench reads the same plusargs. It finds the record from the
+macro and address, keeps the bank idle until the time, and sends one
+update whose write takes the upset. The next update of the record must
+come back with ``rsp_corrected`` set and the record corrected, with one
+``count_corrected`` pulse, and the update after it must be clean. A
+``count_corrected`` pulse at any other time still fails the run. Record
+bit 7 is word bit 7, held in the first macro of a pair, so the new run
+names bit 7 of address 90 of ``u_sram_2`` (record 346). It is the third
+run of the partition bench in ``signoff/ccu_bank.toml``:
+
+::
+
+    +seed=3 +upset_macro=dut.u_sram_2.u_macro +upset_address=90 +upset_bit=7 +upset_ns=1000
+
+The top's bench has no such run. Its runs are listed in ``design.json``,
+which already holds twelve, the most that the ``bench`` check takes.
+Dunmore-CCU interface, Ports of ccu_bank, SRAM access, now names the macro
+instances, gives the half of the word that each holds, and states that a
+single inverted stored bit, check bits included, is a single-bit error as
+in Errors.
+
+The new run caught mutant 20 in the partition's mutant check:
+
+::
+
+    20,all,caught,"ccu_bank_tb.seed=3,upset_macro=dut.u_sram_2.u_macro,upset_address=90,upset_bit=7,upset_ns=1000","rtl/ccu_secded_decode.sv:37: 'parity_error && (syndrome == POSITION)' stuck at 0, in the logic of u_pipeline.u_decode.record"
+    ccu_bank_tb.dut.u_sram_2.u_macro: bit 7 inverted in the write of df19003100001c93 at address 90
+    BENCH FAIL at 1037.820 ns, cycle 883: response index 346 record b5a2d52aef623b6c9c005d00007740, expected index 346 record b5a2d52aef623b6c9c005d000077c0
+
+The record came back with bit 7 still inverted (0x40 in place of 0xc0 in
+its low byte). The third update failed too, because the wrong record had
+been written back with valid check bits.
+
+Results
+~~~~~~~
+
+Every run used ``signoff run CONFIG -j 2 --only
+lock,design,bench,mutants``, with ``--out build/helper_upset_bank`` for
+``signoff/ccu_bank.toml`` and ``--out build/helper_upset_top`` for
+``signoff/ccu_top.toml``. Before is commit 98393e8, after is this change.
+Run times are wall-clock on two cores of a shared machine.
+
+==========  ===============================  ===========  ===========
+Level       Figure                           Before       After
+==========  ===============================  ===========  ===========
+ccu_bank    bench runs passed                12 of 12     12 of 12
+ccu_bank    partition bench runs             2            3
+ccu_bank    mutants caught, all              29 of 30     30 of 30
+ccu_bank    mutants caught, control          20 of 20     20 of 20
+ccu_bank    survivors                        20           none
+ccu_bank    twelve bench runs                14.6 s       14.8 s
+ccu_bank    mutant check                     474 s        495 s
+ccu_bank    whole command                    7 min 57 s   8 min 20 s
+ccu_top     bench runs passed                12 of 12     12 of 12
+ccu_top     mutants caught, all              30 of 30     30 of 30
+ccu_top     mutants caught, control          20 of 20     20 of 20
+ccu_top     survivors                        none         none
+ccu_top     twelve bench runs                15.6 s       12.2 s
+ccu_top     mutant check                     666 s        693 s
+ccu_top     whole command                    11 min 10 s  11 min 39 s
+==========  ===============================  ===========  ===========
+
+Each run of the partition bench takes about 0.02 s. The ``bench`` check
+does not run the partition bench, and all three of its runs passed in the
+mutant check's runs without a mutant. By the top's bench alone, which is
+what binds at a release, the partition catches 29 of 30 and 19 of 20, as
+before.
+
+Outside sign-off, the partition bench was also run on its own with
+Verilator. Upsets of a check bit and of the parity bit passed, and a
+plusarg naming no macro of the partition failed the run. The model was
+compiled alone with Icarus (``iverilog -g2012``) and run in a scratch
+Icarus testbench, kept outside the repository, with and without the
+plusargs. The reset, scan flush and
+clamp simulations were not run, nor were coverage, gate-level simulation
+and the rest of sign-off.

@@ -25,10 +25,12 @@ model = ["tests/fakeram_256x64.sv"]
 macro_mw.fakeram_256x64 = 0.58
 
 # the partition's own ports, which the top's bench sees only through the column merges
+# In the third run the macro model inverts record bit 7 (Hamming position 12) of record 346, a single
+# error that INJECT can't place.
 [[extra_bench]]
 top = "ccu_bank_tb"
 files = ["tb/ccu_model.sv", "tb/ccu_bank_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +upset_macro=dut.u_sram_2.u_macro +upset_address=90 +upset_bit=7 +upset_ns=1000"]
 
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }

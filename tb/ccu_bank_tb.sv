@@ -57,6 +57,7 @@ module ccu_bank_tb;
   typedef struct {
     logic [8:0] index;
     record_t record;
+    bit corrected;
   } response_t;
 
   int seed = 1;
@@ -77,6 +78,13 @@ module ccu_bank_tb;
   logic [119:0] held_record = '0;
   logic held_corrected = 1'b0;
   logic held_uncorrectable = 1'b0;
+  int corrections_owed = 0;
+
+  // stored bit that the macro model inverts
+  string upset_macro = "";
+  int upset_address = -1;
+  int upset_bit = -1;
+  real upset_ns = -1.0;
 
   function automatic void fail(string text);
     failures++;
@@ -111,7 +119,9 @@ module ccu_bank_tb;
         request_credits++;
         credits_seen++;
       end
-      if (count_corrected || count_uncorrectable) begin
+      if (count_corrected && corrections_owed > 0) begin
+        corrections_owed--;
+      end else if (count_corrected || count_uncorrectable) begin
         fail("an error counted with no error in any stored word");
       end
 
@@ -125,10 +135,11 @@ module ccu_bank_tb;
             fail($sformatf("response index %0d record %h, expected index %0d record %h",
                            rsp_index, rsp_record, expected[0].index, expected[0].record));
           end
+          if (rsp_corrected != expected[0].corrected || rsp_uncorrectable) begin
+            fail($sformatf("response for index %0d flagged c%b u%b, expected c%b u0",
+                           rsp_index, rsp_corrected, rsp_uncorrectable, expected[0].corrected));
+          end
           void'(expected.pop_front());
-        end
-        if (rsp_corrected || rsp_uncorrectable) begin
-          fail($sformatf("response for index %0d flagged c%b u%b", rsp_index, rsp_corrected, rsp_uncorrectable));
         end
         held_index = rsp_index;
         held_record = rsp_record;
@@ -160,6 +171,7 @@ module ccu_bank_tb;
     checking = 1'b0;
     expected.delete();
     credits_owed = 0;
+    corrections_owed = 0;
     repeat (4) @(negedge clk);
     bank_rst_n = 1'b1;
     request_credits = 0;
@@ -178,7 +190,7 @@ module ccu_bank_tb;
   endtask
 
   // a request needs a credit in hand, as dispatch does
-  task automatic send(logic [8:0] index, bit clear);
+  task automatic send(logic [8:0] index, bit clear, bit corrected = 1'b0);
     response_t item;
     logic [127:0] data;
     while (request_credits == 0) begin
@@ -193,7 +205,9 @@ module ccu_bank_tb;
     record[index] = clear ? '0 : merge_record(record[index], event_operands(data));
     item.index = index;
     item.record = record[index];
+    item.corrected = corrected;
     expected.push_back(item);
+    corrections_owed += corrected;
     @(negedge clk);
     req_valid = 1'b0;
     req_clear = 1'b0;
@@ -223,6 +237,49 @@ module ccu_bank_tb;
     end
   endtask
 
+  // The macro model inverts the named bit in the first write to its address at or after upset_ns, so the
+  // partition is kept idle from before that time until the update that takes the upset.
+  task automatic upset_record();
+    int macro;
+    int word_bit;
+    logic [8:0] index;
+    macro = -1;
+    for (int i = 0; i < 4; i++) begin
+      if (upset_macro == $sformatf("dut.u_sram_%0d.u_macro", i)) begin
+        macro = i;
+      end
+    end
+    if (macro < 0 || !$value$plusargs("upset_address=%d", upset_address)
+        || !$value$plusargs("upset_bit=%d", upset_bit) || !$value$plusargs("upset_ns=%f", upset_ns)
+        || upset_address > 255 || upset_bit > 63) begin
+      fail($sformatf("upset of %s incomplete or outside the partition's macros", upset_macro));
+      return;
+    end
+    if ($realtime >= upset_ns) begin
+      fail($sformatf("upset at %0.1f ns asked for before the partition is idle", upset_ns));
+      return;
+    end
+    index = {macro[1], 8'(upset_address)};
+    word_bit = upset_bit + 64 * (macro % 2);
+    $display("upset: word bit %0d of record %0d at %0.1f ns", word_bit, index, upset_ns);
+
+    // update that stores the upset word
+    #(upset_ns - $realtime);
+    @(negedge clk);
+    send(index, 1'b0);
+    drain();
+
+    // corrected and counted once, then written back clean
+    send(index, 1'b0, 1'b1);
+    drain();
+    send(index, 1'b0);
+    drain();
+    if (corrections_owed != 0) begin
+      fail($sformatf("no count_corrected pulse for word bit %0d of record %0d", word_bit, index));
+      corrections_owed = 0;
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -232,6 +289,11 @@ module ccu_bank_tb;
 
     // idle port after reset
     repeat (30) @(negedge clk);
+
+    // one stored bit inverted by the macro model
+    if ($value$plusargs("upset_macro=%s", upset_macro)) begin
+      upset_record();
+    end
 
     // free-running responses, updates 0 to 4 cycles apart on few records
     traffic(300, 4);

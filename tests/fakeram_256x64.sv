@@ -12,6 +12,36 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // single-bit upset
+  // A run names one stored bit with +upset_macro (a suffix of this instance's path), +upset_address,
+  // +upset_bit and +upset_ns. The bit is inverted once, in the first write to that address at or after
+  // upset_ns, which gives the next read a single error that INJECT can't place. Without them nothing changes.
+  string instance_path;
+  string upset_macro = "";
+  int upset_address = -1;
+  int upset_bit = -1;
+  real upset_ns = 0.0;
+  bit upset_pending = 1'b0;
+
+  function automatic bit path_ends_with(string path, string name);
+    int start;
+    start = path.len() - name.len();
+    if (name.len() == 0 || start < 0) begin
+      return 1'b0;
+    end
+    return path.substr(start, path.len() - 1) == name && (start == 0 || path.substr(start - 1, start - 1) == ".");
+  endfunction
+
+  initial begin
+    instance_path = $sformatf("%m");
+    if ($value$plusargs("upset_macro=%s", upset_macro)
+        && $value$plusargs("upset_address=%d", upset_address)
+        && $value$plusargs("upset_bit=%d", upset_bit)
+        && $value$plusargs("upset_ns=%f", upset_ns)) begin
+      upset_pending = path_ends_with(instance_path, upset_macro);
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (^we_in === 1'bx || ^addr_in === 1'bx) begin
@@ -19,7 +49,13 @@ module fakeram_256x64 (
           mem[i] <= 'x;
         end
       end else if (we_in) begin
-        mem[addr_in] <= wd_in;
+        if (upset_pending && int'(addr_in) == upset_address && $realtime >= upset_ns) begin
+          mem[addr_in] <= wd_in ^ (64'd1 << upset_bit);
+          upset_pending = 1'b0;
+          $display("%m: bit %0d inverted in the write of %h at address %0d", upset_bit, wd_in, addr_in);
+        end else begin
+          mem[addr_in] <= wd_in;
+        end
       end
       rd_out <= #0.05 mem[addr_in];
     end else begin
