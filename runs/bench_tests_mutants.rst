@@ -277,3 +277,12 @@ Icarus testbench, kept outside the repository, with and without the
 plusargs. The reset, scan flush and
 clamp simulations were not run, nor were coverage, gate-level simulation
 and the rest of sign-off.
+
+With the configurations naming the project's model (commit 98393e8, before
+the upset case), ``signoff run signoff/ccu_bank.toml -j 2 --only
+lock,design,bench,mutants,gatesim --out build/cfgcheck_bank`` passed on
+bank run 12: bench 15 of 15 items, gate-level simulation 24 of 24 on both
+netlists, and mutant 20 the only survivor. A clean checkout of the same
+commit passed ``.ci/run`` (11 checks), the partition's scan flush on this
+model included. The top's gate-level simulation with the model runs in
+the sign-off run of the next routed top.
