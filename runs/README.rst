@@ -40,6 +40,7 @@ bank 10  GDS, sign-off stopped (FAIL on ir)                --      --      --   
 bank 11  GDS, whole sign-off run, SIGNOFF PASS             0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `bank_07_sram_clock.rst`_
 top 9    GDS, whole sign-off run (FAIL)                    -0.051  -9.734  -0.011  0         --   7,869, die 431.9 x 214.1       `ccu_top_signoff.rst`_
 bank 12  GDS (ECO stage, no change), SIGNOFF PASS          0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_route_convergence.rst`_
+bank 13  GDS, ECO in route session; DEF and SPEF as 12     0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_eco.rst`_
 top 10a  scan stage; placer diverged (GPL-0305)            --      --      --      --        --   die 431.9 x 228.4              `ccu_top_route_convergence.rst`_
 top 10   detailed route, stopped in its seventh pass       0.001   0.000   -0.014  0         322  8,020, die 431.9 x 228.4       `ccu_top_route_convergence.rst`_
 top 11   global route; first detailed-route pass tried     0.011   0.000   -0.008  0         --   7,962, die 431.9 x 230.6       `ccu_top_route_convergence.rst`_

@@ -186,7 +186,11 @@ their own (``flow/common/extract.tcl``) and read back only the SPEF. The
 route session's database is never extracted, and the top writes its
 result before extracting it for the report. Run on bank run 13's routed
 database, the partition's ECO now saves a database whose DEF is identical
-to that of ``7_route.odb``, 17,280 patch rectangles included.
+to that of ``7_route.odb``, 17,280 patch rectangles included. The route
+stage of bank run 13 was then run again with this change (``make
+gds-bank``): its ECO found nothing to repair, and its final DEF, SPEF and
+netlist are identical to bank run 12's, so bank run 12's sign-off stands
+for it.
 
 Some of the violations that the ECO's detailed route met in its first
 pass (341 on the partition trial, 601 on top run 12) may come from the
