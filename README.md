@@ -143,6 +143,18 @@ the planned total.
 - Setup at SS is met at the top in every mode, flat with the partitions
   too, since the hit select change of R22 (+18.5 ps, top run 11b).
 - `signoff run --release` on the partition gives SIGNOFF PASS (bank run 12).
+- Both ECO stages run in the detailed route's own session and extract a
+  saved database in a session of their own, because extraction in the
+  route session dropped the router's 17,280 patches on the partition. Bank
+  run 13 was built this way and is identical to bank run 12 in DEF, SPEF
+  and netlist (record `runs/ccu_top_eco.rst`).
+- Every mutant is caught at both levels: the project's SRAM model, which
+  sign-off now simulates, checks the order of every macro access and can
+  invert one stored bit on request (partition 30 of 30, top 30 of 30 and
+  20 of 20 in control logic, record `runs/bench_tests_mutants.rst`).
+- The top's IR check loads the top's own cells with sign-off's power of the
+  routed top on the workload run, one figure a cell, in place of a stated
+  activity (record `runs/ccu_top_ir_rails.rst`).
 - `make signoff` runs both levels to GDS, the sign-off command at each level
   and the project's own checks in one call, with the partition's sign-off
   beside the top's flow, and records each stage's wall time. Each own check
@@ -185,10 +197,6 @@ the planned total.
   latest port register from 99.0 to 32.1 ps after the mean on top run 12's
   placement (record `runs/ccu_top_port_skew.rst`); no routed top has that
   tree yet.
-- The partition's ECO stage still starts from the saved database, where the
-  router lays every net again. It has made no change on any bank run,
-  since bank run 12 met hold and the electrical limits, and must move into
-  the route session before it is needed.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
@@ -196,15 +204,12 @@ the planned total.
 - In `scan_shift`, the own flat-timing check reports and does not judge
   ports with logic and no timed path, because OpenSTA passes no clock
   through a clock gate held in test mode. Sign-off times those paths.
-- Surviving mutants that no test at the ports can catch: at the partition,
-  a stray SRAM write on the record being read (the record's own write
-  overwrites it first) and correction of record bit 7 (injection cannot
-  flip it); at the top, `rst_n` stuck at 1 in the init write of `u_bank_7`
-  (the write repeats the first word of its initialization). Reasons in
-  `runs/bench_tests_mutants.rst`.
-- The top's own cells are loaded at a stated activity of 0.1 in the
-  project's IR check, not at the workload's, and the IR figures rest on the
-  SRAMs' stated 3 mW (estimates).
+- By the top's bench alone, which binds at a release, the partition
+  catches 29 of its 30 mutants (19 of 20 in control logic). Mutant 20, the
+  correction of record bit 7, is caught only by the partition bench's
+  upset run, and the top's bench has no free run for it (twelve is the
+  most that the bench check takes).
+- The IR figures rest on the SRAMs' stated 3 mW (estimates).
 - `make signoff` has not run from end to end in one call. Its stages were
   timed separately on top runs 11 and 12: placement 14 min, clock tree 23
   min, global route 10 min (17 min with hold repaired 8 ps over the limit),
