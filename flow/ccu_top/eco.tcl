@@ -209,5 +209,12 @@ if {![design_is_routed]} {
 }
 global_connect
 
+# A split names its new net after its new driver, and the SPEF reader would take that net's nodes
+# for the driver's pins, as in the route stage.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
 write_db $::env(TOP_RESULT)
 set after [extract_and_report eco_repaired $::env(TOP_RESULT)]
