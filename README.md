@@ -11,7 +11,7 @@ on four banks. Configuration and counters sit on an 8-bit register ring in
 `ring_clk`. The implementation is ASAP7, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![ccu_top routed, top run 12 without its ECO (make image-top): the spine between the two rows of partitions](runs/ccu_top_routed_12.png)
+![ccu_top routed, top run 13 with its ECO (make image-top): the spine between the two rows of partitions](runs/ccu_top_routed_13.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), integration notes (`doc/integration.rst`) and
