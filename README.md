@@ -22,33 +22,26 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
 (the flow at commit e8de354; figures in `runs/signoff.csv`), and
 `signoff run --release` on the same build also gives SIGNOFF PASS (29
-checks, 15 minutes on 4 cores). `ccu_top` run 11b was the first top routed
-clean, and its whole sign-off run (flow at commit 08a5857 to routing,
-record `runs/ccu_top_signoff_11.rst`) is the last complete one: setup met
-at SS in every mode, flat with the partitions too (+18.5 ps), routing, LVS
-and the kit's deck passing, and hold at FF and TT, 56 slew pins, one port
-register's skew and the clock slew of one leaf net missed. Figures below are sign-off's
-unless named otherwise.
+checks, 15 minutes on 4 cores). Bank run 13, built with the partition's ECO
+in the route session, is identical to it in DEF, SPEF and netlist.
 
-The ECO stage that was to mend those misses could not work as written: a
-session that reads the routed database lays new tracks for every net over
-the old wires (3,563 broken nets on top run 11b, 121,080 violations on a
-partition trial). It now runs in the route stage's own session, which
-routes only the changes again; a partition trial repaired hold from +0.8
-to +6.0 ps at FF and routed clean that way (record `runs/ccu_top_eco.rst`).
-Top run 12 (the clock tree of `runs/ccu_top_clock_slew.rst`, flow at
-commit 1a155fd) routed clean in eight passes and 2 h 52 min on 12 threads,
-and its ECO made its repairs (148 hold buffers, one clock net split, 33
-slew nets, 8 registers moved off clock repair buffers). The ECO's own
-detailed route costs about as much as the first two passes of a whole
-route, and it had not finished at this commit, so no ECO'd top exists
-yet. The routed database of top run 12 was taken to GDS
-without its ECO and through a whole sign-off run (record
-`runs/ccu_top_eco.rst`): 26 checks pass, and hold misses by 4.0 ps at FF
-on 9 endpoints and 0.7 ps at TT on one (13.0 ps and 189 on top run 11b),
-with 69 slew pins at SS, one port register's skew, the clock slew of one
-leaf net and one M4 corner spacing marker left. The ECO is built to mend
-all but the marker, which is not yet traced.
+`ccu_top` run 13 is the first top taken through its ECO (record
+`runs/ccu_top_run13.rst`). It was built on bank run 12's views, with the
+clock tree stage at commit ff08196 and the route stage at b2a9794. Its
+detailed route ended clean in seven passes and 2 h 24 min on 12 threads,
+and the ECO's own route in five passes and 1 h 29 min. On its sign-off run
+setup is met in every mode, port skew, the clock slew at every tree pin
+(own check, 56.5 ps at SS), routing and IR pass, and two misses are left:
+
+- Hold, by 9.1 ps at SS and 11.0 ps at TT on one scan shift path, and by
+  11.4 ps at FF on 14 endpoints, in every mode. On the path at SS the
+  ECO's slew repair buffered the launching register's output net after
+  the ECO's extraction, which took 77 ps off the register's output delay,
+  and the hold repair that followed judged the changed net on an estimate.
+- The slew limit, on 42 pins at SS (none at TT or FF), which the ECO's
+  repair on its own extraction did not hold after its route.
+
+Figures below are sign-off's unless named otherwise.
 
 The RTL was frozen at commit 134538a and changed once after the freeze, in
 `rtl/ccu_front.sv` only: the staging buffer's hit select register drove the
@@ -58,13 +51,16 @@ logic and one for each record field group (review table R22). The bench,
 mutants and a sequential equivalence proof against the frozen RTL
 (`make -C tests front_equivalence`) pass on the change. The bench also
 changed: the four-bank run now powers the north row up in the wrong order,
-and a bench on the partition's ports checks its response outputs. A clean
-checkout of commit e5eedb9 passed `.ci/run` with an empty HOME in 20
-minutes beside a detailed route (11 checks passed, 0 failed), coverage and
-mutants included. Later commits change run records, `signoff/pending` and
-this file only, which pass the document check. The top's figures in the
-table come from top run 12 (flow at commit 1a155fd) where the run is
-named so, and from top run 11b otherwise.
+and a bench on the partition's ports checks its response outputs. The
+sign-off configurations now simulate the project's SRAM model, which checks
+the order of every macro access and can invert one stored bit on request,
+and every mutant is caught at both levels. A clean checkout of commit
+f40e8fa passed `.ci/run` with an empty HOME in 22 minutes beside a detailed
+route (11 checks passed, 0 failed), coverage and mutants included. Later
+commits change the top's ECO script, run records, `signoff/pending` and
+this file, which pass the document check. The top's figures in the table
+come from top run 13 where the run is named so, and from top run 11b
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -136,6 +132,11 @@ the planned total.
   databases, and `make views-readback` reads each back and compares it
   (last built from top run 11b, one comparison over its tolerance, listed
   under Open).
+- Clock slew at every tree pin of the top within 60 ps at every corner
+  and mode (56.5 ps at SS, own check), port skew and routing pass on top
+  run 13: the clock tree stage moves far registers to the nearest leaf of
+  their tree, and the ECO sizes and splits clock drivers on the extracted
+  layout (record `runs/ccu_top_run13.rst`).
 - The top routes clean: top run 11b's detailed route ended with no
   violation in seven passes and 2 h 12 min on 12 threads, and sign-off's
   `routing`, `lvs` and `drc` pass on every item (records
@@ -162,41 +163,16 @@ the planned total.
 
 ### Open
 
-- `ccu_top` is not signed off. Its last sign-off run (top run 12, routed,
-  without its ECO) misses hold at FF by 4.0 ps (9 endpoints) and at TT by
-  0.7 ps (one input port into the skid buffer), the slew limit on 69 pins
-  at SS, port skew on one port register (89.4 ps at SS against 58.8 ps),
-  and one M4 corner spacing marker between the line ends of a clock net and
-  a signal net one track apart, which the router did not report. LVS
-  and the kit's deck pass. Each miss stands in `signoff/pending`.
-- The ECO stage of the top has not completed on any run. Moved into the
-  route stage's session it works on the partition, but there its detailed
-  route took 43.6 minutes for 23 buffers against 59.7 for the whole route,
-  since the router sweeps the whole layout in each pass. On the top that
-  is about 1.5 hours after a route of about 2.5 hours. Top run 12's ECO
-  reached its detailed route and was still in its first pass at this
-  commit, so its result is not kept. A routed top with its ECO therefore
-  needs one stage of about 4.5 hours, and the
-  ways to shorten it (holding the untouched nets fixed, or repairing hold
-  before the route with the margin that the route takes) are not built.
-- Hold on the global routes does not survive the top's last global route:
-  top run 12 repaired 2,790 endpoints with 1,550 buffers to +8.0 ps at FF,
-  and the route from scratch that follows read -13.3 ps (input paths into
-  the skid buffer). The routed top read -11.2 ps at FF, -8.7 ps at TT and
-  -1.9 ps at SS on the flow's extraction.
-- Clock slew at the top: 76.4 ps at SS and 73.8 ps at TT on one leaf net
-  of 20 buffers (top run 11b). Top run 12's tree, sized on fresh slews and
-  split where sizing ends (record `runs/ccu_top_clock_slew.rst`), read 45.0
-  ps after the tree stage and 65.2 ps at SS on the routed layout
-  (`clkbuf_leaf_27_clk_regs/A`), and 65.2 ps at SS and 61.1 ps at TT by
-  `make clock-slew` on the routed database. The ECO split that net's
-  driver and did not finish.
-- Port skew: the register that missed it on top run 11b sat 64 um from
-  its leaf behind two wire-length repair buffers. The clock tree stage now
-  moves such registers to the nearest leaf of their tree, which brought the
-  latest port register from 99.0 to 32.1 ps after the mean on top run 12's
-  placement (record `runs/ccu_top_port_skew.rst`); no routed top has that
-  tree yet.
+- `ccu_top` is not signed off. Its last sign-off run (top run 13, with its
+  ECO) misses hold by 9.1 ps at SS, 11.0 ps at TT and 11.4 ps at FF (one,
+  one and 14 endpoints) and the slew limit on 42 pins at SS. Each miss
+  stands in `signoff/pending`. The next step is to repair hold again on an
+  extraction that includes the ECO's own changes, and to leave slew margin
+  at the global route so that the ECO has less to buffer.
+- The ECO's detailed route sweeps the whole top twice (34 and 31 minutes on
+  top run 13) before it works on the marked tiles, so the route stage with
+  its ECO took 4 h 5 min. A second ECO pass in the same session would add
+  about as much again.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
@@ -211,14 +187,12 @@ the planned total.
   most that the bench check takes).
 - The IR figures rest on the SRAMs' stated 3 mW (estimates).
 - `make signoff` has not run from end to end in one call. Its stages were
-  timed separately on top runs 11 and 12: placement 14 min, clock tree 23
-  min, global route 10 min (17 min with hold repaired 8 ps over the limit),
-  detailed route 2 h 12 min to 2 h 52 min, the ECO's detailed route about
-  1.5 h more, finish and GDS about 5 min, the top's sign-off about 58 min
-  with the own checks beside it (the longest, flat timing, 21 min). The
-  partition's stages were not timed in this pass. The top's detailed route
-  and its ECO dominate, and together they exceed the six hours that one
-  call is to fit in.
+  timed separately on top run 13 and bank run 13: the top's clock tree 24
+  min, global route with hold repair 17 min, detailed route and ECO 4 h 5
+  min, finish and GDS 4 min, the top's sign-off about an hour with the own
+  checks beside it, and the partition's route stage with its ECO 67 min
+  with other jobs beside it. The top's route stage dominates, and alone it
+  takes most of the six hours that one call is to fit in.
 - The hand-off views were built and read back from top run 11b with bank
   run 12 (`doc/integration.rst`). Every view reads back and matches but
   one figure: the hold of the partition scan inputs at SS differs by 51.7
