@@ -64,9 +64,9 @@ otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` met in every mode, flat with the partitions +0.0147 ns | bank run 12 (signoff `slack`), top run 12 without ECO (signoff `slack`, `make flat-timing`) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.004 ns at FF (9 endpoints) and -0.0007 ns at TT (1 endpoint), flat -0.0062 ns at FF and -0.0033 ns at SS; the ECO that repairs it did not finish | bank run 12 (signoff `slack`), top run 12 without ECO (signoff `slack`, `make flat-timing`) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 89.4 ps at SS on one of 395 port registers, own check 65.2 ps at SS and 61.1 ps at TT on one leaf net | bank run 12, top run 12 without ECO (signoff `clocks`, `make clock-slew`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` met in every mode, flat with the partitions +0.0212 ns | bank run 12 (signoff `slack`), top run 13 (signoff `slack`, `make flat-timing`) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.0114 ns at FF (14 endpoints), -0.0110 ns at TT and -0.0091 ns at SS (one scan shift path each), flat the same | bank run 12 (signoff `slack`), top run 13 (signoff `slack`, `make flat-timing`) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew passes, own check 56.5 ps at SS, 47.9 ps at TT and 44.7 ps at FF | bank run 12, top run 13 (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
 | Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.23%, `VDD_SW` 1.27%, `VSS` 1.10%, `VDD` at the four-bank peak 1.33% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 11b, routed (`make ir-final-top`, signoff `ir`) |
 | Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.71%, `VDD_SW` 1.76%, `VSS` 1.58%, `VDD` at the four-bank peak 2.00% (estimates, SRAMs at their stated 3 mW) | top run 11b with bank run 12 (`make ir-maps`) |
@@ -75,15 +75,15 @@ otherwise.
 | Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 12 without ECO (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
-| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.78% of routed cells, 19.16% with the partitions | bank run 12, top run 11b (`make level-metrics`) |
+| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.77% of routed cells, 19.09% with the partitions | bank run 12, top run 13 (`make level-metrics`) |
 | Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 11 |
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
-| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 11b with the routed partitions of bank run 12) | `make scan-flush-full` |
-| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 11b) | `make reset-xsim-bank`, `make reset-xsim-top` |
-| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle (routed top of top run 11b, partitions of bank run 12) | `make clamp-xsim` |
-| Placed cells | about 194,000 planned | 146,225 (8 x 12,028 routed partitions + 50,001 in the routed top), at `STAGE_ENTRIES` 20 | bank run 12, top run 11b (`make level-metrics`) |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 13 with the routed partitions of bank run 12) | `make scan-flush-full` |
+| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 13) | `make reset-xsim-bank`, `make reset-xsim-top` |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle (routed top of top run 13, partitions of bank run 12) | `make clamp-xsim` |
+| Placed cells | about 194,000 planned | 146,873 (8 x 12,028 routed partitions + 50,649 in the routed top), at `STAGE_ENTRIES` 20 | bank run 12, top run 13 (`make level-metrics`) |
 | SRAMs | 32 | 32 | |
-| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 19 of 20 (changed RTL), `ccu_bank` 28 of 30 and 20 of 20 (with the partition bench) | signoff `mutants` |
+| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 20 of 20, `ccu_bank` 30 of 30 and 20 of 20 (with the partition bench; 29 and 19 by the top's bench alone) | signoff `mutants` |
 | RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | signoff `coverage` |
 
 The planned 194,000 cells assumed about 22,000 cells a partition and 18,000
