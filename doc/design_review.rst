@@ -213,11 +213,9 @@ Second review
        corner and mode, and setup and hold are repaired at SS and FF.
      - signoff ``slack`` and ``electrical``, clock slew check script
        (``make clock-slew``) at every corner and mode on the routed layout
-     - built: the check runs in ``make signoff``, the partition passes at
-       every corner (57.9 ps at SS, bank run 12). The top fails at 76.4 ps
-       at SS on top run 11b, on one leaf net that the sizing rounds could
-       not mend; the tree stage now splits such nets (trial at 45.0 ps after
-       the tree, not yet routed).
+     - passes: the check runs in ``make signoff``. The partition reads 57.9
+       ps at SS (bank run 12) and the top 56.5 ps at SS, 47.9 ps at TT and
+       44.7 ps at FF after its ECO (top run 13).
 
 Later changes
 -------------
