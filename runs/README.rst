@@ -46,6 +46,7 @@ top 10   detailed route, stopped in its seventh pass       0.001   0.000   -0.01
 top 11   global route; first detailed-route pass tried     0.011   0.000   -0.008  0         --   7,962, die 431.9 x 230.6       `ccu_top_route_convergence.rst`_
 top 11b  GDS (ECO crashed), whole sign-off run (FAIL)      0.018   0.000   -0.013  0         0    8,022, die 431.9 x 230.6       `ccu_top_signoff_11.rst`_
 top 12   GDS without ECO, whole sign-off run (FAIL)        0.015   0.000   -0.004  0         0    8,054, die 431.9 x 230.6       `ccu_top_eco.rst`_
+top 13   GDS with ECO, whole sign-off run (FAIL)           0.021   0.000   -0.011  0         0    8,068, die 431.9 x 230.6       `ccu_top_run13.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 12 and top run 12 are the current state. Top run 12 is top run
@@ -124,3 +125,4 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_eco.rst: ccu_top_eco.rst
 .. _ccu_top_port_skew.rst: ccu_top_port_skew.rst
 .. _ccu_top_clock_slew.rst: ccu_top_clock_slew.rst
+.. _ccu_top_run13.rst: ccu_top_run13.rst

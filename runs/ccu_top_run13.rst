@@ -108,9 +108,33 @@ lines for hold::
     fail hold/eight_bank/FF: -0.011418 ns (at least 0), u_front.u_order.head_expired$_SDFF_PN0_/QN to u_front.u_dispatch.dispatch_index[1]$_SDFF_PN0_/SI; 14 of 23965 endpoints miss, by 0.0664 ns in all
     fail slew/eight_bank/SS: 42 pins over; worst _45385_/Y 0.3682 ns (at most 0.32), _45394_/Y 0.3566 ns (at most 0.32)
 
-The remaining checks of the run (among them ``drc``, ``lvs``, ``gatesim``
-with the project's SRAM model, ``mutants`` and ``power``) had not finished
-at this commit.
+The run ended in 47 minutes on ten threads with 26 checks passing, among
+them ``drc``, ``lvs``, ``gatesim`` (24 of 24 runs on both netlists, with
+the project's SRAM model), ``mutants``, ``coverage``, ``power`` (114.35 mW
+on the workload run) and ``ir``::
+
+    SIGNOFF FAIL ccu_top (not signed off): 26 passed; failed: routing, clocks; open: slack, electrical
+
+The project's own checks on the same database: ``make clock-slew``, ``make
+scan-flush-full`` (all 21 chains, no mismatch), ``make reset-xsim-top``,
+``make clamp-xsim`` (13,031 cycles with no unknown at an always-on
+flip-flop or port), ``make level-metrics`` (146,873 cells, SLVT 19.09%),
+``make upf-read``, ``make ir-final-top`` and ``make ir-maps`` pass. ``make
+flat-timing`` fails on the same hold paths as sign-off (-9.1 ps at SS and
+-11.4 ps at FF) and also reads -4.3 ps at FF in the group from ``u_bank_1``
+to the top. ``make views`` and ``make views-readback`` on this database
+match every view but the partition's scan-input hold at SS, 50.8 ps apart
+against a tolerance of 50 ps, as on top run 11b.
+
+The static drop with the top's cells at sign-off's power on the workload
+run (9.39 mW over 165,010 cells), summed with the partition's and scaled to
+1.25 times the peak, stays within 3% on every rail::
+
+    eight_bank  VDD        7.92    1.257    0.848     0.135    1.392     1.740    3.0  pass    u_bank_0
+    eight_bank  VDD_SW     8.00    1.269    0.848     0.135    1.404     1.755    3.0  pass    u_bank_4
+    eight_bank  VSS        7.03    1.116    1.012     0.161    1.277     1.596    3.0  pass    u_bank_2
+    four_bank   VDD        8.54    1.356    1.696     0.269    1.625     2.031    3.0  pass    u_bank_0
+    four_bank   VSS        7.54    1.196    2.024     0.321    1.517     1.897    3.0  pass    u_bank_2
 
 What was not run
 ----------------
