@@ -68,11 +68,11 @@ otherwise.
 | Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` -0.0114 ns at FF (14 endpoints), -0.0110 ns at TT and -0.0091 ns at SS (one scan shift path each), flat the same | bank run 12 (signoff `slack`), top run 13 (signoff `slack`, `make flat-timing`) |
 | Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew passes, own check 56.5 ps at SS, 47.9 ps at TT and 44.7 ps at FF | bank run 12, top run 13 (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.23%, `VDD_SW` 1.27%, `VSS` 1.10%, `VDD` at the four-bank peak 1.33% (stated activity for the top's cells, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 11b, routed (`make ir-final-top`, signoff `ir`) |
-| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.71%, `VDD_SW` 1.76%, `VSS` 1.58%, `VDD` at the four-bank peak 2.00% (estimates, SRAMs at their stated 3 mW) | top run 11b with bank run 12 (`make ir-maps`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after eight passes, one M4 corner spacing marker in signoff `routing`, signoff `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 12 without ECO (router, signoff) |
-| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 12 without ECO (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 | bank run 12, top run 12 without ECO (signoff `gatesim`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 13, routed (`make ir-final-top`, signoff `ir`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.74%, `VDD_SW` 1.76%, `VSS` 1.60%, `VDD` at the four-bank peak 2.03% (estimates, SRAMs at their stated 3 mW) | top run 13 with bank run 12 (`make ir-maps`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes and the ECO's five, every item of signoff `routing` and `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 13 (router, signoff) |
+| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 13 (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | bank run 12, top run 13 (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
 | SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.77% of routed cells, 19.09% with the partitions | bank run 12, top run 13 (`make level-metrics`) |
@@ -193,12 +193,13 @@ the planned total.
   checks beside it, and the partition's route stage with its ECO 67 min
   with other jobs beside it. The top's route stage dominates, and alone it
   takes most of the six hours that one call is to fit in.
-- The hand-off views were built and read back from top run 11b with bank
-  run 12 (`doc/integration.rst`). Every view reads back and matches but
-  one figure: the hold of the partition scan inputs at SS differs by 51.7
-  ps between the partition's Liberty view and the flat partition, against
-  a tolerance of 50 ps. Release 1.0 is not made, and `signoff run
-  --release` has not been tried on the top.
+- The hand-off views were built and read back from top run 13 with bank
+  run 12 (`make views`, `make views-readback`). Every view reads back and
+  matches but one figure: the hold of the partition scan inputs at SS
+  differs by 50.8 ps between the partition's Liberty view and the flat
+  partition, against a tolerance of 50 ps. `doc/integration.rst` still
+  gives top run 11b's pin and arrival figures. Release 1.0 is not made, and
+  `signoff run --release` has not been tried on the top.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
