@@ -121,8 +121,8 @@ the planned total.
   with no unknown at an always-on flip-flop or port in 13,031 cycles (record
   `runs/ccu_top_clamp_modes.rst`).
 - Static drop of both rails summed over the two levels, with maps, within
-  3% at 1.25 times the peak on top run 9 and bank run 12 (record
-  `runs/ccu_top_ir_rails.rst`, estimates).
+  3% at 1.25 times the peak on top run 13 and bank run 12 (records
+  `runs/ccu_top_ir_rails.rst`, `runs/ccu_top_run13.rst`, estimates).
 - The own flat-timing check fails on an output port with logic and no
   timed path in the functional modes (seen to fail on constraints that take
   the egress budgets from a register whose clock the clamps stop). An input
@@ -130,7 +130,7 @@ the planned total.
   check does not see it.
 - `make views` builds the integration views of `ccu_top` from the routed
   databases, and `make views-readback` reads each back and compares it
-  (last built from top run 11b, one comparison over its tolerance, listed
+  (last built from top run 13, one comparison over its tolerance, listed
   under Open).
 - Clock slew at every tree pin of the top within 60 ps at every corner
   and mode (56.5 ps at SS, own check), port skew and routing pass on top
