@@ -55,10 +55,9 @@ and a bench on the partition's ports checks its response outputs. The
 sign-off configurations now simulate the project's SRAM model, which checks
 the order of every macro access and can invert one stored bit on request,
 and every mutant is caught at both levels. A clean checkout of commit
-f40e8fa passed `.ci/run` with an empty HOME in 22 minutes beside a detailed
-route (11 checks passed, 0 failed), coverage and mutants included. Later
-commits change the top's ECO script, run records, `signoff/pending` and
-this file, which pass the document check. The top's figures in the table
+ac24a37 passed `.ci/run` with an empty HOME in 14 minutes (11 checks
+passed, 0 failed), coverage and mutants included. Later commits change this
+file only. The top's figures in the table
 come from top run 13 where the run is named so, and from top run 11b
 otherwise.
 
