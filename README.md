@@ -22,8 +22,11 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
 (the flow at commit e8de354; figures in `runs/signoff.csv`), and
 `signoff run --release` on the same build also gives SIGNOFF PASS (29
-checks, 15 minutes on 4 cores). Bank run 13, built with the partition's ECO
-in the route session, is identical to it in DEF, SPEF and netlist.
+checks, 15 minutes on 4 cores). Its sign-off configuration has since named
+the project's SRAM model and gained a partition bench run, and only the
+`bench`, `gatesim` and `mutants` checks were run again with it (all pass).
+Bank run 13, built with the partition's ECO in the route session, is
+identical to bank run 12 in DEF, SPEF and netlist.
 
 `ccu_top` run 13 is the first top taken through its ECO (record
 `runs/ccu_top_run13.rst`). It was built on bank run 12's views, with the
