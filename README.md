@@ -23,8 +23,9 @@ The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
 (the flow at commit e8de354; figures in `runs/signoff.csv`), and
 `signoff run --release` on the same build also gives SIGNOFF PASS (29
 checks, 15 minutes on 4 cores). Its sign-off configuration has since named
-the project's SRAM model and gained a partition bench run, and only the
-`bench`, `gatesim` and `mutants` checks were run again with it (all pass).
+the project's SRAM model and gained a partition bench run. Only `bench`,
+`gatesim` and `mutants` were run again with the model, and `bench` and
+`mutants` again after the added run, and all passed.
 Bank run 13, built with the partition's ECO in the route session, is
 identical to bank run 12 in DEF, SPEF and netlist.
 
