@@ -276,6 +276,31 @@ slice holds one frame and discards a frame that arrives while it is busy.
 A write of value v to register a of slice k is the frame k, 0x01, a,
 v[7:0], v[15:8], v[23:16], v[31:24].
 
+A read of register a of slice k is sent with command 0x00. Its data bytes
+are replaced by the executing slice and may carry any value (zero below).
+Register addresses and values are given in Dunmore-CCU interface,
+Registers. With eight slices the frame leaves the last slice as follows,
+where r is the value read.
+
+=====  =========  ======================  ======================
+Byte   Sent       Returned, executed      Returned, refused
+=====  =========  ======================  ======================
+0      k          (k - 8) modulo 256      (k - 8) modulo 256
+1      0x00       0x80                    0x40
+2      a          a                       a
+3      0x00       r[7:0]                  0x00
+4      0x00       r[15:8]                 0x00
+5      0x00       r[23:16]                0x00
+6      0x00       r[31:24]                0x00
+=====  =========  ======================  ======================
+
+A slice that passes the frame on changes byte 0 only. Slice k sets bit 7
+of byte 1 (``done``) and writes r into bytes 3 to 6, or, while its core is
+in reset, sets bit 6 (``refused``) and leaves the data bytes as they came.
+No slice clears either bit, so the host must send both as 0. Command bits
+[5:1] return as sent. A write returns in the same way with byte 1 at 0x81,
+or 0x41 when refused, and its data bytes unchanged.
+
 A write to ``CLEAR`` completes only when the clear has left dispatch, which
 needs a credit from the record's bank. A clear for a bank held in reset
 (banks 4 to 7 while bit 2 of ``CONTROL`` is set) is discarded, and its write
@@ -286,6 +311,72 @@ released, so such a clear is not needed.
 been used. Each write with bit 3 or bit 4 set arms one error for the next
 write of an update or a clear in the named bank, and an error armed for a
 bank in reset is lost.
+
+Frame timing
+------------
+
+A slice takes the whole frame before it sends any of it on. The delay of a
+frame through one slice is counted in ``ring_clk`` cycles from the cycle in
+which byte 0 is on ``ring_in_data`` to the cycle in which it is on
+``ring_out_data``, and the other six bytes follow byte 0 on consecutive
+cycles. The slices are assumed to be connected directly, with no register
+between them.
+
+======================================  ===============================
+Slice                                   Delay (``ring_clk`` cycles)
+======================================  ===============================
+passes the frame on                     8
+executes the frame                      12 + m (13 at 850 and 100 MHz)
+refuses the frame (core in reset)       9
+======================================  ===============================
+
+A slice that passes the frame on sends byte 0 at the edge after it has
+taken byte 6. The executing slice sends the frame on only after the access
+has completed in the core, because the returned frame carries ``done`` and
+the value read. The access is a four-phase request and acknowledge between
+the ring node (``u_ring``) and the register block (``u_control``). In the
+table, ``ring_clk`` edges are numbered from the edge that takes byte 0,
+and the other edges are counted after the change named.
+
+=============================================  ===================================
+Event                                          Edge
+=============================================  ===================================
+address, command and write data held           ``ring_clk`` edge 7
+request raised                                 ``ring_clk`` edge 8
+request seen in the core                       second ``clk`` edge after the rise
+register accessed, acknowledge raised          third ``clk`` edge after the rise
+acknowledge seen by the ring node              second ``ring_clk`` edge after the
+                                               rise
+request dropped, ``done`` and read data        next ``ring_clk`` edge, 10 + m
+stored
+byte 0 sent on                                 next ``ring_clk`` edge, 11 + m
+acknowledge dropped                            third ``clk`` edge after the request
+                                               falls
+=============================================  ===================================
+
+The access itself takes one ``clk`` cycle. m is the number of ``ring_clk``
+cycles, rounded up, from the rise of the request to the rise of the
+acknowledge, which lies two to three ``clk`` cycles after it. At 850 MHz
+and 100 MHz three ``clk`` cycles (3.5 ns) fit in one ``ring_clk`` cycle, so
+m is 1 and the request is high for three ``ring_clk`` cycles. m grows by
+one for every further ``ring_clk`` cycle that three ``clk`` cycles span.
+At these clocks the ring node sees the acknowledge low again one cycle
+after it has sent byte 0, well before any later frame can reach it. A
+refused frame raises no request, and the slice sends it on one cycle later
+than a frame that it passes.
+
+A write to ``CLEAR`` raises the acknowledge only when dispatch takes the
+clear, which waits for a credit of the record's bank. Its frame is delayed
+by that wait, rounded up to whole ``ring_clk`` cycles, and the host cannot
+predict it.
+
+With eight slices, byte 0 of a frame for one of them leaves the last slice
+7 x 8 + 12 + m cycles after the host sent it (69 at 850 and 100 MHz), and
+byte 6 six cycles later. A frame that no slice executes (hop count 8 or
+more) takes 64 cycles for byte 0. The host can send the next frame once
+byte 6 has returned, which gives one access every 76 ``ring_clk`` cycles at
+best (7.6 us). The host should wait for the returned frame rather than for
+a fixed time, since a ``CLEAR`` write or a slower ``clk`` lengthens it.
 
 North row
 ---------
@@ -341,11 +432,51 @@ shift on ``clk`` and chain 20 on ``ring_clk``, both at 100 MHz. Scan test
 needs both rails up, since the chains of banks 4 to 7 pass through the
 clamps.
 
+=====================  ==============  ==========  =====================================
+Chain                  Clock           Flip-flops  Flip-flops of
+=====================  ==============  ==========  =====================================
+0, 2, 4 ... 14         ``clk``         1,133       chain 0 of bank 0, 1, 2 ... 7
+1, 3, 5 ... 15         ``clk``         1,133       chain 1 of bank 0, 1, 2 ... 7
+16                     ``clk``         2,817       the top, west half of the spine
+17                     ``clk``         2,817       the top, west half of the spine
+18                     ``clk``         2,817       the top, east half of the spine
+19                     ``clk``         2,816       the top, east half of the spine
+20                     ``ring_clk``    122         the top, every ``ring_clk`` flip-flop
+=====================  ==============  ==========  =====================================
+
+A slice holds 29,517 scan flip-flops, 11,389 in the top and 2,266 in each
+partition. Chains 0 to 15 are the partitions' own chains, wired to the
+slice's pins with no flip-flop of the top between. The longest chain sets
+the shift length of a pattern at 2,817 cycles (28.2 us at 100 MHz). The
+lengths of chains 16 to 20 are from the scan stage log of top run 13, and
+those of chains 0 to 15 from the scan chain report of bank run 12, whose
+views top run 13 was built on. The top's chains are stitched again after
+the clock tree with the same flip-flops (Dunmore-CCU plan, Scan), and a
+trace from each ``scan_in`` through the flip-flops' scan inputs gives the
+same lengths in the final databases of both runs.
+
 ``scan_mode`` is held high for the whole test. It bypasses the reset
 synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the flip-flops
 directly, and it forces the clamps to pass. ``scan_enable`` is high while
 shifting and low for capture, and it also drives the test enable of every
 clock gate. Both must be low in functional operation.
+
+There is no capture mode of its own. With ``scan_enable`` low and
+``scan_mode`` high, every flip-flop loads its D input at an edge of its own
+clock (``clk`` for chains 0 to 19, ``ring_clk`` for chain 20), and the
+clock gates follow their functional enables. No constraint file times this
+state. ``ccu_top.scan_shift.sdc`` holds ``scan_enable`` high by case
+analysis and times only the shift, with both clocks at 100 MHz. The
+capture paths are the functional paths, which ``ccu_top.eight_bank.sdc``
+times with ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, so a capture
+edge at those frequencies or lower is covered. The clamps pass in capture
+as they do in ``eight_bank`` with the clamps off, and the reset bypass is
+timed in ``scan_shift`` against one core period. ``scan_enable`` and
+``scan_mode`` are constants by case analysis in every mode and carry no
+input delay, so a change of either is not timed and must settle between the
+last shift edge and the capture edge. The paths between ``clk`` and
+``ring_clk`` have no hold check in any mode, so a capture that pulses both
+clocks is not timed across the ring handshake.
 
 View readback
 -------------
