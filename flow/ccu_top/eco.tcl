@@ -1,7 +1,16 @@
 # ECO on the routed top, sourced by the route stage in the router's own session
 
-# A saved database is extracted in a session of its own, so that this session keeps the router's
-# patches, and the timer reads the SPEF.
+# Hold from the partitions is repaired against arcs 5% earlier than the SDC's derate. The partition's
+# view has one clock-to-output arc, from the late arrival, and flat timing read hold from the partition
+# outputs 5 to 7 ps worse at FF and 10 to 15 ps worse at SS than the view of bank run 11 did.
+set partition_views [get_lib_cells */ccu_bank]
+if {[llength $partition_views] != 3} {
+  error "partition views found at [llength $partition_views] corners, not 3"
+}
+set_timing_derate -cell_delay -early 0.90 $partition_views
+
+# A saved database is extracted in a session of its own, because extraction orders every routed net's
+# wire in the database and drops the router's patches. The timer reads the SPEF.
 proc extract_and_report {stage database} {
   set spef [file rootname $::env(TOP_RESULT)]_$stage.spef
   exec -ignorestderr env EXTRACT_DATABASE=$database EXTRACT_RULES=$::env(TOP_PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$spef \
@@ -51,170 +60,177 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-set leaves {}
-set far_sinks {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[cell_kind [[$iterm getInst] getMaster]] ne "flip_flop"} continue
-  set driver [clock_driver $iterm]
-  if {$driver eq "" || [cell_kind [$driver getMaster]] ne "buffer"} continue
-  if {[repair_buffer $driver]} {
-    lappend far_sinks $iterm
-  } else {
-    dict set leaves [tree_root $driver] [$driver getName] $driver
-  }
-}
-
-# extracted routed design
-# A routed top that meets setup, hold at every corner, the clock slew target and the electrical
-# limits, with no register behind a repair buffer, is kept as it is.
-set before [extract_and_report eco_routed $::env(TOP_ROUTED)]
-set clean [expr {[dict get $before electrical] == 0 && [llength $far_sinks] == 0}]
-foreach corner {slow typical fast} {
-  lassign [dict get $before $corner] wns tns hold slew
-  if {$wns < 0 || $hold < 0 || $slew > 57.0} {
-    set clean 0
-  }
-}
-if {$clean} {
-  puts "eco: timing, clock slew and electrical limits met, no change"
-  write_db $::env(TOP_RESULT)
-  return
-}
-
-# every cell's master and place, and every net's pins, before the repairs
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set connected {}
-foreach net [$block getNets] {
-  dict set connected [$net getName] [net_terminals $net]
-}
-
-# The global router follows every change from here on.
-global_route -start_incremental
-
-# far clock sinks moved
-set moved_sinks 0
-set chain_buffers {}
-foreach iterm $far_sinks {
-  set driver [clock_driver $iterm]
-  set root [tree_root $driver]
-  if {![dict exists $leaves $root]} continue
-  while {$driver ne "" && [repair_buffer $driver]} {
-    dict set chain_buffers [$driver getName] $driver
-    set driver [clock_driver [$driver findITerm A]]
-  }
-  set register [$iterm getInst]
-  set nearest ""
-  dict for {name leaf} [dict get $leaves $root] {
-    if {$nearest eq "" || [distance $register $leaf] < [distance $register $nearest]} {
-      set nearest $leaf
+proc move_far_sinks {} {
+  set leaves {}
+  set far_sinks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[cell_kind [[$iterm getInst] getMaster]] ne "flip_flop"} continue
+    set driver [clock_driver $iterm]
+    if {$driver eq "" || [cell_kind [$driver getMaster]] ne "buffer"} continue
+    if {[repair_buffer $driver]} {
+      lappend far_sinks $iterm
+    } else {
+      dict set leaves [tree_root $driver] [$driver getName] $driver
     }
   }
-  $iterm disconnect
-  $iterm connect [[$nearest findITerm Y] getNet]
-  incr moved_sinks
-}
-set removed_buffers 0
-set removing 1
-while {$removing} {
-  set removing 0
-  dict for {name inst} $chain_buffers {
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+  set moved_sinks 0
+  set chain_buffers {}
+  foreach iterm $far_sinks {
+    set driver [clock_driver $iterm]
+    set root [tree_root $driver]
+    if {![dict exists $leaves $root]} continue
+    while {$driver ne "" && [repair_buffer $driver]} {
+      dict set chain_buffers [$driver getName] $driver
+      set driver [clock_driver [$driver findITerm A]]
     }
-    dict unset chain_buffers $name
-    incr removed_buffers
-    set removing 1
-    break
+    set register [$iterm getInst]
+    set nearest ""
+    dict for {name leaf} [dict get $leaves $root] {
+      if {$nearest eq "" || [distance $register $leaf] < [distance $register $nearest]} {
+        set nearest $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved_sinks
   }
-}
-puts "eco: $moved_sinks registers moved off repair buffers to their tree's nearest leaf, $removed_buffers buffers removed"
-
-# repairs on the extracted parasitics
-# Clock drivers are sized, and split where sizing ends, while the routed tree is over 57 ps at SS.
-# Split nets have no parasitics until they are extracted again. Hold is repaired at every corner with
-# setup checked, and scan_enable is left free so that shift paths are repaired too. Setup is repaired
-# only where it is missed, because each of its moves routes nets again.
-size_clock_drivers 57.0 {sta::find_delays}
-split_clock_nets 57.0 {}
-repair_design
-set test_enable [get_ports scan_enable]
-unset_case_analysis $test_enable
-# A hold repair that stops at its buffer limit keeps what it inserted, and the layout is finished
-# with it, since the routed database cannot be routed again incrementally in a later session.
-if {[catch {repair_timing -hold -hold_margin 3 -setup_margin 5 -max_buffer_percent 5} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-if {[lindex [dict get $before slow] 0] < 0} {
-  repair_timing -setup -repair_tns 100 -setup_margin 5
-}
-set_case_analysis 0 $test_enable
-
-# Only new, resized and moved cells move: every other placed cell is locked while they are legalized.
-# A split clock driver keeps its master but stands at the middle of its remaining loads.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
-  if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires are removed from every net whose pins changed, and from every net on a new, resized or moved
-# cell, so that the router lays them again.
-set touched {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set removed_buffers 0
+  set removing 1
+  while {$removing} {
+    set removing 0
+    dict for {name inst} $chain_buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      dict unset chain_buffers $name
+      incr removed_buffers
+      set removing 1
+      break
     }
   }
+  puts "eco: $moved_sinks registers moved off repair buffers to their tree's nearest leaf, $removed_buffers buffers removed"
+  return [expr {$moved_sinks + $removed_buffers}]
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_terminals $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells new or changed cells, [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc [stage_report 7_eco_drc.rpt] -output_maze [stage_report 7_eco_maze.log] -verbose 1
-if {![design_is_routed]} {
-  error "design has unrouted nets after the ECO"
-}
-global_connect
 
-# A split names its new net after its new driver, and the SPEF reader would take that net's nodes
-# for the driver's pins, as in the route stage.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+# Rounds of repair and incremental route, each judged on a new extraction, until the layout meets
+# setup, hold at every corner, the clock slew target and the electrical limits. A round's changes
+# move the timing that the next round reads: in top run 13 the clock driver sizing and the routes laid
+# again with it took 20 ps off one leaf buffer's delay at FF, after the hold repair of that round.
+set database $::env(TOP_ROUTED)
+set last_round 3
+for {set round 1} {$round <= $last_round} {incr round} {
+  set figures [extract_and_report eco_$round $database]
+  set clean [expr {[dict get $figures electrical] == 0}]
+  foreach corner {slow typical fast} {
+    lassign [dict get $figures $corner] wns tns hold slew
+    if {$wns < 0 || $hold < 0 || ($corner ne "typical" && $slew > 57.0)} {
+      set clean 0
+    }
   }
+  if {$clean || $round == $last_round} break
+
+  # every cell's master and place, and every net's pins, before the repairs
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set connected {}
+  foreach net [$block getNets] {
+    dict set connected [$net getName] [net_terminals $net]
+  }
+
+  # Nets that the repairs change are estimated from their placement, and every other net keeps its
+  # extracted parasitics. With no source set, a net split by a buffer kept its whole extracted wire.
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  if {$round == 1} {
+    move_far_sinks
+  }
+
+  # Clock drivers are sized, and split where sizing ends, while the routed tree is over 57 ps at SS.
+  # Long wires are buffered at 150 um, as on the global routes.
+  # Hold is repaired at every corner with setup checked, and scan_enable is left free so that shift
+  # paths are repaired too. Setup is repaired only where it is missed.
+  size_clock_drivers 57.0 {sta::find_delays}
+  split_clock_nets 57.0 {}
+  repair_design -max_wire_length 150
+  set test_enable [get_ports scan_enable]
+  unset_case_analysis $test_enable
+  # a hold repair that stops at its buffer limit keeps what it inserted
+  if {[catch {repair_timing -hold -hold_margin 3 -setup_margin 5 -max_buffer_percent 5} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  if {[lindex [dict get $figures slow] 0] < 0} {
+    repair_timing -setup -repair_tns 100 -setup_margin 5
+  }
+  set_case_analysis 0 $test_enable
+
+  # Only new, resized and moved cells move: every other placed cell is locked while they are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires are removed from every net whose pins changed, and from every net on a new, resized or moved
+  # cell.
+  set touched {}
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_terminals $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: $changed_cells new or changed cells, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  detailed_route -output_drc [stage_report eco_${round}_drc.rpt] -output_maze [stage_report eco_${round}_maze.log] -verbose 1
+  if {![design_is_routed]} {
+    error "design has unrouted nets after ECO round $round"
+  }
+  global_connect
+
+  # A split names its new net after its new driver, and the SPEF reader would take that net's nodes
+  # for the driver's pins.
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
+  set database [file rootname $::env(TOP_RESULT)]_round_$round.odb
+  write_db $database
 }
+puts "eco: ended after [expr {$round - 1}] rounds of repair"
 write_db $::env(TOP_RESULT)
-set after [extract_and_report eco_repaired $::env(TOP_RESULT)]

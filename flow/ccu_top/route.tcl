@@ -2,6 +2,7 @@ source flow/common/checks.tcl
 source flow/common/netlist_report.tcl
 source flow/ccu_bank/corners.tcl
 source flow/ccu_top/corners.tcl
+source flow/ccu_top/clock_split.tcl
 
 set ::clock_tree_built 1
 load_top_corners $::env(TOP_START) $::env(TOP_SDC)
@@ -18,6 +19,14 @@ global_route -verbose -congestion_report_file [stage_report 7_congestion.rpt]
 estimate_parasitics -global_routing
 report_corners global_route
 
+# clock tree on the global routes
+# The tree is sized, and split where sizing ends, to 55 ps at SS on the global routes, which read the
+# slew of the routed tree within about 1 ps (top run 13: 61.8 ps at clkbuf_leaf_27_clk_regs/A on the
+# global routes, 60.7 ps extracted). The ECO after detailed routing sized the tree there instead, and
+# the clock nets it routed again moved one leaf buffer's delay by 20 ps at FF after its hold repair.
+size_clock_drivers 55.0 {estimate_parasitics -global_routing; sta::find_delays}
+split_clock_nets 55.0 {estimate_parasitics -global_routing}
+
 # repair on global routes
 # scan_enable is left free for hold, as in the clock tree stage
 # Hold is repaired 8 ps over the limit, because legalizing the hold buffers and routing the design
@@ -29,8 +38,12 @@ set setup_margin 10
 set hold_margin 8
 # The incremental router stopped here with GRT-0229 (an edge usage of 65535), so the repaired design is
 # routed again from scratch instead.
+#
+# Long wires are buffered at 150 um. The request bus from dispatch to the eight partitions spans 350 um,
+# and its drivers read 340 ps of slew on the global routes and 368 ps extracted (top run 13) against
+# the kit's 320 ps limit, while the repair by slew alone left them as they were.
 set test_enable [get_ports scan_enable]
-repair_design
+repair_design -max_wire_length 150
 unset_case_analysis $test_enable
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
