@@ -27,6 +27,15 @@ report_corners global_route
 size_clock_drivers 55.0 {estimate_parasitics -global_routing; sta::find_delays}
 split_clock_nets 55.0 {estimate_parasitics -global_routing}
 
+# The changed drivers are legalized and the design routed again. The global-route estimate leaves the
+# nets that the clock edits changed marked as stale, and the repairs below then stop (EST-0104), so the
+# placement estimate, which clears them, is made first.
+detailed_placement
+global_route -congestion_report_file [stage_report 7_congestion_clock.rpt]
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_corners clock_tree
+
 # repair on global routes
 # scan_enable is left free for hold, as in the clock tree stage
 # Hold is repaired 8 ps over the limit, because legalizing the hold buffers and routing the design
