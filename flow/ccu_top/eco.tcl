@@ -116,22 +116,33 @@ proc move_far_sinks {} {
   return [expr {$moved_sinks + $removed_buffers}]
 }
 
-# Rounds of repair and incremental route, each judged on a new extraction, until the layout meets
-# setup, hold at every corner, the clock slew target and the electrical limits. A round's changes
-# move the timing that the next round reads: in top run 13 the clock driver sizing and the routes laid
-# again with it took 20 ps off one leaf buffer's delay at FF, after the hold repair of that round.
+# Rounds of repair and incremental route, each judged on a new extraction. A round's changes move the
+# timing that the next round reads: in top run 13 the clock driver sizing and the routes laid again
+# with it took 20 ps off one leaf buffer's delay at FF, after the hold repair of that round. The first
+# round repairs any miss of setup, hold at every corner, the clock slew target and the electrical
+# limits, and a second round follows for setup, hold and the electrical limits.
 set database $::env(TOP_ROUTED)
 set last_round 3
 for {set round 1} {$round <= $last_round} {incr round} {
+  # The parasitics source, once set, marks every net that a later edit touches, and a repair refuses
+  # to start on marked nets (EST-0104). The placement estimate clears the marks, and the extraction
+  # read after it replaces the estimate on every net.
+  if {$round > 1} {
+    estimate_parasitics -placement
+  }
   set figures [extract_and_report eco_$round $database]
-  set clean [expr {[dict get $figures electrical] == 0}]
+  set misses [expr {[dict get $figures electrical] > 0}]
+  set clock_misses 0
   foreach corner {slow typical fast} {
     lassign [dict get $figures $corner] wns tns hold slew
-    if {$wns < 0 || $hold < 0 || ($corner ne "typical" && $slew > 57.0)} {
-      set clean 0
+    if {$wns < 0 || $hold < 0} {
+      set misses 1
+    }
+    if {$corner ne "typical" && $slew > 57.0} {
+      set clock_misses 1
     }
   }
-  if {$clean || $round == $last_round} break
+  if {$round == $last_round || !($misses || ($round == 1 && $clock_misses))} break
 
   # every cell's master and place, and every net's pins, before the repairs
   set placed {}
@@ -142,21 +153,23 @@ for {set round 1} {$round <= $last_round} {incr round} {
   foreach net [$block getNets] {
     dict set connected [$net getName] [net_terminals $net]
   }
+  global_route -start_incremental
+
+  # Clock drivers are sized, and split where sizing ends, while the routed tree is over 57 ps at SS.
+  # These edits come in the first round only and before the parasitics source is set, so that their
+  # nets keep the extracted wires, as the router leaves most of them, until the next extraction.
+  if {$round == 1} {
+    move_far_sinks
+    size_clock_drivers 57.0 {sta::find_delays}
+    split_clock_nets 57.0 {}
+  }
 
   # Nets that the repairs change are estimated from their placement, and every other net keeps its
   # extracted parasitics. With no source set, a net split by a buffer kept its whole extracted wire.
+  # Long wires are buffered at 150 um, as on the global routes. Hold is repaired at every corner with
+  # setup checked, and scan_enable is left free so that shift paths are repaired too. Setup is repaired
+  # only where it is missed.
   est::set_parasitics_src placement
-  global_route -start_incremental
-  if {$round == 1} {
-    move_far_sinks
-  }
-
-  # Clock drivers are sized, and split where sizing ends, while the routed tree is over 57 ps at SS.
-  # Long wires are buffered at 150 um, as on the global routes.
-  # Hold is repaired at every corner with setup checked, and scan_enable is left free so that shift
-  # paths are repaired too. Setup is repaired only where it is missed.
-  size_clock_drivers 57.0 {sta::find_delays}
-  split_clock_nets 57.0 {}
   repair_design -max_wire_length 150
   set test_enable [get_ports scan_enable]
   unset_case_analysis $test_enable
