@@ -448,7 +448,17 @@ After detailed routing, an ECO stage at each level extracts the layout and
 repairs what it misses (at the partition hold at SS, TT and FF and the slew
 and capacitance limits, at the top also setup and the clock slew),
 legalizes only the new and resized cells and routes their nets again. A
-level that misses nothing is kept as routed.
+level that misses nothing is kept as routed. The repairs read the extracted
+parasitics, and every net that a repair changes is estimated again from its
+placement. At the top a second round follows on a new extraction when the
+first leaves a miss, because the nets routed again move the timing that the
+first round judged. Hold from the partitions is repaired there with a
+further 5% early derate on the partition views, whose single
+clock-to-output arc is taken from the late arrival.
+
+On the global routes the top buffers every wire over 150 um, because the
+request bus from dispatch spans the eight partitions (350 um) and the slew
+repair alone left its drivers over the 320 ps limit.
 
 External delays at the ports of ``ccu_top`` are counted from the mean
 clock arrival at the port registers of their clock. Minimum external delays

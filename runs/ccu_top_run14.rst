@@ -1,0 +1,109 @@
+Top run 14: causes of top run 13's misses, and the route stage changed for them
+================================================================================
+
+Top run 13 missed hold at every corner and the slew limit on 42 pins after
+its ECO (``ccu_top_run13.rst``). This record gives the causes found on its
+databases, two trials that failed, and the changes of commits b43adc9 to
+a87b4b9, with which top run 14 takes top run 13's clock tree database (bank
+run 12's views) through the global route and the route stage again.
+
+Causes
+------
+
+**The ECO repaired on stale parasitics.** Each repair in the ECO printed::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The ECO read the SPEF but set no parasitics source, so a net that a repair
+changed was never estimated again. A net split by a buffer kept its whole
+extracted wire on the driver's side, and the new net had none. The routed
+layout after the ECO's route then differed from what the repairs had
+judged.
+
+**The ECO's clock sizing moved the clock after its hold repair.** The worst
+hold path at FF, from ``u_front.u_order.head_expired`` to the scan input of
+``u_front.u_dispatch.dispatch_index[1]``, read in OpenSTA on the routed
+database before the ECO (its extraction) and on the final database::
+
+    before  18.6  278.2 ^ clkbuf_4_3_0_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+            37.4  315.7 ^ clkbuf_leaf_23_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                  slack 5.4 ps
+    after   17.0  272.0 ^ clkbuf_4_3_0_clk_regs/Y (BUFx24_ASAP7_75t_L)
+            17.7  289.8 ^ clkbuf_leaf_23_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                  slack -11.4 ps
+
+The data path was the same to 0.1 ps. The ECO sized
+``clkbuf_4_3_0_clk_regs`` up for the clock slew target and routed its nets
+again, and the leaf buffer below it became 19.7 ps faster, so the launch
+clock arrived 26 ps earlier. The hold repair ran after the sizing but on
+the clock net's old wire.
+
+**The request bus was left over the slew limit at the global route.** The
+42 pins over 320 ps at SS are the drivers of the request bus from dispatch
+to the eight partitions (``req_index``, ``req_operands``), INVx5 cells
+with eight partition pins spread over 350 um, for example::
+
+    Net req_operands[7]   Wire capacitance: 104.23   Number of loads: 8
+     _45385_/Y output (INVx5_ASAP7_75t_R) (172, 119)
+     u_bank_0/req_operands[7] input (ccu_bank) 0.73 (10, 89)
+     u_bank_3/req_operands[7] input (ccu_bank) 0.73 (333, 89)
+
+The global route stage's ``repair_design`` reported 50 slew violations and
+50 nets repaired with one buffer, and 52 pins remained over the limit on
+the new global routes, at up to 350.7 ps.
+
+Trials
+------
+
+A trial of ``repair_design -max_wire_length 150`` on top run 13's clock tree
+database, on the first global routes, inserted 422 buffers on 223 long
+wires and left no pin over the slew limit. After legalizing and routing
+again WNS at SS was -55.4 ps, against -74.2 ps before any repair in either
+case, so the buffers cost no setup.
+
+A trial of the ECO in a session of its own, on top run 13's saved routed
+database, was made so that a round of repair would not need the whole
+route again. The guides of every untouched net were cleared, and the
+router then assigned tracks to the changed nets only (438 vertical wires
+against 265,671 in the route session). Its first pass still swept the
+whole top, 40% in 12 minutes on 12 threads with 3,918 violations, and then
+stopped::
+
+    [ERROR DRT-1231] Pin u_front.u_entries.g_entry\[8\].record\[84\]$_DFF_P_/D does not have access point
+
+The same pin stopped a smaller trial with 54 hold buffers. The router
+holds the untouched nets fixed in its first three passes, and a pin of a
+changed net can then be left without access. The ECO stays in the route
+stage's session.
+
+Changes
+-------
+
+Commit b43adc9 made the changes below, and the global route stage of top
+run 14 then stopped at its first repair::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The clock edits had marked their nets for estimation, and the
+global-route estimate does not clear that mark. The stage now legalizes
+the changed drivers, routes the design again and makes the placement
+estimate, which clears the mark, before the global-route estimate.
+
+
+- The global route stage sizes the clock drivers, and splits where sizing
+  ends, to 55 ps at SS on the global-route parasitics, before its repairs.
+- It buffers wires over 150 um before the slew, setup and hold repairs.
+- The ECO sets the parasitics source to placement before its repairs, so
+  that a changed net is estimated from its placement and every other net
+  keeps its extracted parasitics.
+- The ECO repairs in rounds. Each round is judged on a new extraction of
+  the saved database, and a second round follows if the first leaves a
+  miss of setup, hold or the electrical limits. Its clock sizing stays, at
+  57 ps, for a tree that routing leaves over the target. It comes in the
+  first round only and ahead of the parasitics source, because with the
+  source set every later edit marks its nets and the next repair refuses
+  to start (EST-0104, as at the global route). A later round clears the
+  marks by the placement estimate before it reads the new extraction.
+- The ECO times hold from the partitions with a 0.90 early derate on the
+  partition views, against the SDC's 0.95 (``ccu_top_views_flat.rst``).
+- The route stage runs on 14 threads instead of 12.
