@@ -107,3 +107,42 @@ estimate, which clears the mark, before the global-route estimate.
 - The ECO times hold from the partitions with a 0.90 early derate on the
   partition views, against the SDC's 0.95 (``ccu_top_views_flat.rst``).
 - The route stage runs on 14 threads instead of 12.
+
+Flow
+----
+
+==========================================  ==============================================
+Stage                                       Result
+==========================================  ==============================================
+first global route                          WNS -74.2 ps at SS, hold -11.0 ps at FF, clock
+                                            slew 61.4 ps at SS
+clock tree on the global routes             one driver sized, ``clkbuf_4_3_0_clk_regs``
+                                            (BUFx24) split; on the new global routes 63.4
+                                            ps at SS, on a gated branch of the staging
+                                            buffer
+repairs                                     424 buffers on 222 nets (221 long wires), setup
+                                            repair, 1,582 hold buffers
+repaired global route (24.2 min in all)     WNS -1.1 ps at SS, hold +13.5 ps at SS and -2.7
+                                            ps at FF, clock slew 56.9 ps at SS, 58 pins over
+                                            the slew limit
+detailed route (2 h 3 min, 14 threads)      17,285, 2,290, 1,285, 16, 2, 2, 0 violations
+ECO, first extraction                       WNS +14.5 ps at SS, hold +3.4 ps at SS, +2.4 ps
+                                            at TT and -4.7 ps at FF, clock slew 56.9 ps at
+                                            SS, 75 pins over the slew limit
+ECO round 1                                 no clock edit, 17 buffers on 17 nets (4 over
+                                            the slew limit, 13 long wires), 87 hold buffers
+                                            on 87 endpoints, 104 new or changed cells, 208
+                                            nets routed again
+ECO round 1 detailed route (1 h 12 min)     601, 27, 14, 0 violations
+ECO, second extraction                      WNS +13.9 ps at SS, hold +17.6 ps at SS, +6.9
+                                            ps at TT and -0.1 ps at FF, clock slew 56.8 ps
+                                            at SS, 6 pins over the slew limit
+ECO round 2                                 3 new or changed cells, 6 nets routed again
+==========================================  ==============================================
+
+The ECO's hold figures carry the further 5% early derate on the partition
+views, so they are not sign-off's. The 75 slew pins of the first
+extraction were the loads of one select net in ``u_column_0`` (107 loads
+on a BUFx10, up to 419.9 ps), which round 1 buffered, and the 6 of the
+second the test enable pins of six clock gates of the staging buffer (up
+to 332.5 ps).
