@@ -137,12 +137,23 @@ ECO round 1 detailed route (1 h 12 min)     601, 27, 14, 0 violations
 ECO, second extraction                      WNS +13.9 ps at SS, hold +17.6 ps at SS, +6.9
                                             ps at TT and -0.1 ps at FF, clock slew 56.8 ps
                                             at SS, 6 pins over the slew limit
-ECO round 2                                 3 new or changed cells, 6 nets routed again
+ECO round 2                                 3 hold buffers on 3 endpoints, no slew repair,
+                                            6 nets routed again
+ECO round 2 detailed route (57 min)         4, 0 violations
+ECO, third extraction                       WNS +13.9 ps at SS, hold +17.6 ps at SS, +9.2
+                                            ps at TT and +3.0 ps at FF, clock slew 56.8 ps
+                                            at SS, the same 6 pins over the slew limit
 ==========================================  ==============================================
+
+The route stage took 4 h 27 min in all, on 14 threads.
 
 The ECO's hold figures carry the further 5% early derate on the partition
 views, so they are not sign-off's. The 75 slew pins of the first
 extraction were the loads of one select net in ``u_column_0`` (107 loads
 on a BUFx10, up to 419.9 ps), which round 1 buffered, and the 6 of the
 second the test enable pins of six clock gates of the staging buffer (up
-to 332.5 ps).
+to 332.5 ps). Neither round repaired those six. The likely reason, not
+yet tried, is the order of the ECO's commands: it calls ``repair_design``
+before it frees ``scan_enable`` from its case analysis, so the net that
+drives the test enables is a constant to the repair, while the slew report
+still reads it.
