@@ -47,9 +47,18 @@ top 11   global route; first detailed-route pass tried     0.011   0.000   -0.00
 top 11b  GDS (ECO crashed), whole sign-off run (FAIL)      0.018   0.000   -0.013  0         0    8,022, die 431.9 x 230.6       `ccu_top_signoff_11.rst`_
 top 12   GDS without ECO, whole sign-off run (FAIL)        0.015   0.000   -0.004  0         0    8,054, die 431.9 x 230.6       `ccu_top_eco.rst`_
 top 13   GDS with ECO, whole sign-off run (FAIL)           0.021   0.000   -0.011  0         0    8,068, die 431.9 x 230.6       `ccu_top_run13.rst`_
+top 14   GDS, two ECO rounds, whole sign-off run (FAIL)    0.014   0.000   0.003   0         0    8,199, die 431.9 x 230.6       `ccu_top_run14.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 12 and top run 12 are the current state. Top run 12 is top run
+Bank run 12 and top run 14 are the current state. Top run 14 takes top
+run 13's clock tree database through the global route stage with long-wire
+buffering and clock sizing on the global routes, and through the route
+stage with the ECO in rounds on re-estimated parasitics
+(`ccu_top_run14.rst`_). Its row gives sign-off's setup at SS and hold at
+FF and the routed standard-cell area. Its sign-off run misses only the
+slew limit on six test enable pins. Before it, bank run 12 and top run 13
+were the current state (`ccu_top_run13.rst`_), and before that bank run 12
+and top run 12. Top run 12 is top run
 11 built again from its placement with the clock tree of
 `ccu_top_clock_slew.rst`_, hold repaired 8 ps over the limit on the global
 routes, and the ECO in the route stage's session (`ccu_top_eco.rst`_). It
@@ -126,3 +135,4 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_port_skew.rst: ccu_top_port_skew.rst
 .. _ccu_top_clock_slew.rst: ccu_top_clock_slew.rst
 .. _ccu_top_run13.rst: ccu_top_run13.rst
+.. _ccu_top_run14.rst: ccu_top_run14.rst

@@ -157,3 +157,41 @@ yet tried, is the order of the ECO's commands: it calls ``repair_design``
 before it frees ``scan_enable`` from its case analysis, so the net that
 drives the test enables is a constant to the repair, while the slew report
 still reads it.
+
+Sign-off
+--------
+
+The whole sign-off run of top run 14 (``signoff run signoff/ccu_top.toml
+-j 8``, 60 minutes beside the own checks) ended::
+
+    SIGNOFF FAIL ccu_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+``slack`` passed all 54 items: setup +13.9 ps at SS, hold +17.6 ps at SS,
++9.2 ps at TT and +3.0 ps at FF, in every mode. ``drc``, ``lvs``,
+``routing``, ``clocks``, ``gatesim`` (24 of 24), ``mutants``, ``power``
+(114.61 mW) and ``ir`` passed. ``electrical`` failed on the six test
+enable pins only::
+
+    fail slew/eight_bank/FF: 6 pins over; worst u_front.u_entries.g_entry[4].u_record_gate.u_icg/SE 0.3325 ns (at most 0.32)
+
+That miss now stands in ``signoff/pending``. ``record`` failed because
+``runs/signoff.csv`` still held top run 11b's figures (cell area 8,021.8
+um2 against 8,199.1), and the file now holds top run 14's.
+
+============================  ==============  ==============
+Figure                        Top run 13      Top run 14
+============================  ==============  ==============
+setup at SS                   +21.2 ps        +13.9 ps
+hold at SS                    -9.1 ps         +17.6 ps
+hold at TT                    -11.0 ps        +9.2 ps
+hold at FF                    -11.4 ps        +3.0 ps
+pins over the slew limit      42 at SS        6 in every corner
+clock slew at SS (own check)  56.5 ps         56.8 ps
+flat timing (own check)       fail            pass, hold +0.8 ps at FF
+============================  ==============  ==============
+
+The own checks on top run 14 with bank run 12 passed: clock slew (56.8
+ps at SS, 49.5 ps at TT, 47.3 ps at FF), flat timing (setup +12.9 ps at
+SS, hold +0.8 ps at FF on ``u_bank_1``'s scan chain), scan flush of all 21
+chains, reset simulation, clamp simulation (13,031 cycles, 20,617 state
+elements), level metrics (147,226 cells, SLVT 19.03%) and the UPF read.
