@@ -79,8 +79,8 @@ the table names its run.
 | Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` +0.0030 ns at FF, +0.0092 ns at TT and +0.0176 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0176 ns at SS | bank run 12 (signoff `slack`), top run 14 (signoff `slack`, `make flat-timing`) |
 | Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew passes, own check 56.8 ps at SS, 49.5 ps at TT and 47.3 ps at FF | bank run 12, top run 14 (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 13, routed (`make ir-final-top`, signoff `ir`) |
-| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.74%, `VDD_SW` 1.76%, `VSS` 1.60%, `VDD` at the four-bank peak 2.03% (estimates, SRAMs at their stated 3 mW) | top run 13 with bank run 12 (`make ir-maps`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 14, routed (`make ir-final-top`, signoff `ir`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.74%, `VDD_SW` 1.76%, `VSS` 1.60%, `VDD` at the four-bank peak 2.03% (estimates, SRAMs at their stated 3 mW) | top run 14 with bank run 12 (`make ir-maps`) |
 | Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes and the ECO rounds' four and two, every item of signoff `routing` and `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 14 (router, signoff) |
 | LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 14 (signoff `equiv`, `rtl`, `lvs`) |
 | Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | bank run 12, top run 14 (signoff `gatesim`) |
@@ -132,7 +132,7 @@ the planned total.
   with no unknown at an always-on flip-flop or port in 13,031 cycles (record
   `runs/ccu_top_clamp_modes.rst`).
 - Static drop of both rails summed over the two levels, with maps, within
-  3% at 1.25 times the peak on top run 13 and bank run 12 (records
+  3% at 1.25 times the peak on top runs 13 and 14 with bank run 12 (records
   `runs/ccu_top_ir_rails.rst`, `runs/ccu_top_run13.rst`, estimates).
 - The own flat-timing check fails on an output port with logic and no
   timed path in the functional modes (seen to fail on constraints that take
