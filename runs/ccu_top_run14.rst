@@ -176,7 +176,11 @@ enable pins only::
 
 That miss now stands in ``signoff/pending``. ``record`` failed because
 ``runs/signoff.csv`` still held top run 11b's figures (cell area 8,021.8
-um2 against 8,199.1), and the file now holds top run 14's.
+um2 against 8,199.1), and the file now holds top run 14's. A run of
+``electrical`` and ``record`` alone after these changes (``--only
+electrical,record``) reported ``electrical`` open on the pending row and
+could not judge ``record``, since the checks that ran gave no figure. The
+updated file is judged by the next whole run.
 
 ============================  ==============  ==============
 Figure                        Top run 13      Top run 14

@@ -48,7 +48,7 @@ ps at FF), and the clock slew at every tree pin is at most 56.8 ps at SS
   which likely hides that net from it (not yet tried). It stands in
   `signoff/pending`.
 - `record`, because `runs/signoff.csv` still held top run 11b's figures.
-  It now holds top run 14's.
+  It now holds top run 14's, which only a whole run can judge.
 
 The own checks on top run 14 pass, flat timing with the partitions
 included.
