@@ -67,11 +67,9 @@ and a bench on the partition's ports checks its response outputs. The
 sign-off configurations now simulate the project's SRAM model, which checks
 the order of every macro access and can invert one stored bit on request,
 and every mutant is caught at both levels. A clean checkout of commit
-ac24a37 passed `.ci/run` with an empty HOME in 14 minutes (11 checks
-passed, 0 failed), coverage and mutants included. Later commits change the
-top's global route and route stage scripts, documents, run records and
-this file, none of which CI runs except the document check. Each figure in
-the table names its run.
+ce7c895 passed `.ci/run` with an empty HOME in 14 minutes (11 checks
+passed, 0 failed), coverage and mutants included. Later commits change a
+run record and this file only. Each figure in the table names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
