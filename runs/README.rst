@@ -55,8 +55,9 @@ run 13's clock tree database through the global route stage with long-wire
 buffering and clock sizing on the global routes, and through the route
 stage with the ECO in rounds on re-estimated parasitics
 (`ccu_top_run14.rst`_). Its row gives sign-off's setup at SS and hold at
-FF and the routed standard-cell area. Its sign-off run misses only the
-slew limit on six test enable pins. Before it, bank run 12 and top run 13
+FF and the routed standard-cell area. Its sign-off run misses the slew
+limit on six test enable pins, and ``record`` on this folder's
+``signoff.csv``, which still held top run 11b's figures. Before it, bank run 12 and top run 13
 were the current state (`ccu_top_run13.rst`_), and before that bank run 12
 and top run 12. Top run 12 is top run
 11 built again from its placement with the clock tree of
