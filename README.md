@@ -68,8 +68,8 @@ sign-off configurations now simulate the project's SRAM model, which checks
 the order of every macro access and can invert one stored bit on request,
 and every mutant is caught at both levels. A clean checkout of commit
 ce7c895 passed `.ci/run` with an empty HOME in 14 minutes (11 checks
-passed, 0 failed), coverage and mutants included. Later commits change a
-run record and this file only. Each figure in the table names its run.
+passed, 0 failed), coverage and mutants included. Later commits change
+run records and this file only. Each figure in the table names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
