@@ -116,6 +116,43 @@ proc move_far_sinks {} {
   return [expr {$moved_sinks + $removed_buffers}]
 }
 
+# data nets over the slew limit on the extracted wires
+# The repair by slew judges a net on its Steiner estimate. In top run 14 it left the scan enable net
+# that reaches six clock gates 80 um from its buffer at 97 ps of slew at the buffer and 332 ps at the
+# gates (FF), against the kit's 320 ps. A buffer whose net still reads over the limit after the
+# repairs gets a twin, and the two share the loads, as the clock drivers do.
+proc split_slow_nets {stage} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -violators > [stage_report ${stage}_slew.rpt]
+  set channel [open [stage_report ${stage}_slew.rpt]]
+  set lines [split [read $channel] \n]
+  close $channel
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "slew violation at $name, which names no pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [expr {[$iterm isOutputSignal] ? [$iterm getInst] : [clock_driver $iterm]}]
+    if {$driver eq "" || [cell_kind [$driver getMaster]] ne "buffer"} {
+      puts "eco: slew violation at $name, which no buffer drives, left to the repair"
+      continue
+    }
+    dict set drivers [$driver getName] $driver
+  }
+  set split {}
+  dict for {name driver} $drivers {
+    set twin [split_clock_driver $driver]
+    if {$twin ne ""} {
+      [$block findNet $twin] setSigType SIGNAL
+      lappend split $name
+    }
+  }
+  puts "eco: [llength $split] nets over the slew limit split: $split"
+}
+
 # Rounds of repair and incremental route, each judged on a new extraction. A round's changes move the
 # timing that the next round reads: in top run 13 the clock driver sizing and the routes laid again
 # with it took 20 ps off one leaf buffer's delay at FF, after the hold repair of that round. The first
@@ -167,20 +204,23 @@ for {set round 1} {$round <= $last_round} {incr round} {
   # Nets that the repairs change are estimated from their placement, and every other net keeps its
   # extracted parasitics. With no source set, a net split by a buffer kept its whole extracted wire.
   # Long wires are buffered at 150 um, as on the global routes. Hold is repaired at every corner with
-  # setup checked, and scan_enable is left free so that shift paths are repaired too. Setup is repaired
-  # only where it is missed.
+  # setup checked, and scan_enable is left free so that shift paths are repaired too. The hold margin
+  # is 5 ps because the route and extraction after the first round of top run 14 took up to 3.1 ps of
+  # its 3 ps margin, and a second round of about an hour then followed. Setup is repaired only where it
+  # is missed. Slow nets are split last, since a repair refuses nets changed outside it (EST-0104).
   est::set_parasitics_src placement
   repair_design -max_wire_length 150
   set test_enable [get_ports scan_enable]
   unset_case_analysis $test_enable
   # a hold repair that stops at its buffer limit keeps what it inserted
-  if {[catch {repair_timing -hold -hold_margin 3 -setup_margin 5 -max_buffer_percent 5} message]} {
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
   }
   if {[lindex [dict get $figures slow] 0] < 0} {
     repair_timing -setup -repair_tns 100 -setup_margin 5
   }
   set_case_analysis 0 $test_enable
+  split_slow_nets eco_$round
 
   # Only new, resized and moved cells move: every other placed cell is locked while they are legalized.
   set locked {}
