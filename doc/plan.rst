@@ -454,7 +454,12 @@ placement. At the top a second round follows on a new extraction when the
 first leaves a miss, because the nets routed again move the timing that the
 first round judged. Hold from the partitions is repaired there with a
 further 5% early derate on the partition views, whose single
-clock-to-output arc is taken from the late arrival.
+clock-to-output arc is taken from the late arrival. The top's hold repair
+works to 5 ps over the limit, because routing the first round's changes
+took up to 3.1 ps in top run 14. The slew repair sizes and buffers a net
+from its estimated wire, so a buffer whose routed net still reads over the
+slew limit on the extraction is split into two buffers that share its
+loads, as a clock driver is.
 
 On the global routes the top buffers every wire over 150 um, because the
 request bus from dispatch spans the eight partitions (350 um) and the slew

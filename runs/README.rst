@@ -48,17 +48,19 @@ top 11b  GDS (ECO crashed), whole sign-off run (FAIL)      0.018   0.000   -0.01
 top 12   GDS without ECO, whole sign-off run (FAIL)        0.015   0.000   -0.004  0         0    8,054, die 431.9 x 230.6       `ccu_top_eco.rst`_
 top 13   GDS with ECO, whole sign-off run (FAIL)           0.021   0.000   -0.011  0         0    8,068, die 431.9 x 230.6       `ccu_top_run13.rst`_
 top 14   GDS, two ECO rounds, whole sign-off run (FAIL)    0.014   0.000   0.003   0         0    8,199, die 431.9 x 230.6       `ccu_top_run14.rst`_
+top 15   GDS, two ECO rounds, whole sign-off run (PASS)    0.014   0.000   0.005   0         0    8,208, die 431.9 x 230.6       `ccu_top_run15.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 12 and top run 14 are the current state. Top run 14 takes top
-run 13's clock tree database through the global route stage with long-wire
-buffering and clock sizing on the global routes, and through the route
-stage with the ECO in rounds on re-estimated parasitics
-(`ccu_top_run14.rst`_). Its row gives sign-off's setup at SS and hold at
-FF and the routed standard-cell area. Its sign-off run misses the slew
-limit on six test enable pins, and ``record`` on this folder's
-``signoff.csv``, which still held top run 11b's figures. Before it, bank run 12 and top run 13
-were the current state (`ccu_top_run13.rst`_), and before that bank run 12
+Bank run 12 and top run 15 are the current state. Top run 15 takes top
+run 14's global route database through the route stage again, with an ECO
+that splits a buffer whose extracted net is over the slew limit
+(`ccu_top_run15.rst`_). Its row gives sign-off's setup at SS and hold at
+FF and the routed standard-cell area. Before it, bank run 12 and top run 14
+were the current state (`ccu_top_run14.rst`_). Top run 14's sign-off run
+missed the slew limit on six test enable pins, and ``record`` on this
+folder's ``signoff.csv``, which still held top run 11b's figures. Before
+that, bank run 12 and top run 13 were the current state
+(`ccu_top_run13.rst`_), and before that bank run 12
 and top run 12. Top run 12 is top run
 11 built again from its placement with the clock tree of
 `ccu_top_clock_slew.rst`_, hold repaired 8 ps over the limit on the global
@@ -137,3 +139,4 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_clock_slew.rst: ccu_top_clock_slew.rst
 .. _ccu_top_run13.rst: ccu_top_run13.rst
 .. _ccu_top_run14.rst: ccu_top_run14.rst
+.. _ccu_top_run15.rst: ccu_top_run15.rst
