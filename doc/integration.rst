@@ -509,15 +509,16 @@ inputs of their clocks. The slacks are therefore comparison figures, not
 sign-off figures.
 
 The figures below are from ``make views`` and ``make views-readback`` on
-top run 11b with bank run 12. On two threads, beside the top's detailed
-route, the first took 4.5 minutes and the second 9 minutes. One comparison
-failed: the hold of the partition scan inputs at SS, 51.7 ps apart against
-a tolerance of 50 ps (44.5 ps at TT, 29.3 ps at FF).
+top run 15 with bank run 12. On four threads, beside the top's sign-off
+run, the first took 4.3 minutes and the second 9 minutes. Every comparison
+passed. The nearest to its tolerance is the setup at the partition scan
+inputs at SS, 48.7 ps apart against 50 ps. On top run 13 the hold there was
+50.8 ps apart and failed, so this tolerance is met only narrowly.
 
 ==========================================  ===============================  ==================  ==================  ==================
 Check                                       Tolerance                        SS                  TT                  FF
 ==========================================  ===============================  ==================  ==================  ==================
-``ccu_top.v`` instances, ports              equal                            51,958, 334 equal   same view           same view
+``ccu_top.v`` instances, ports              equal                            53,073, 334 equal   same view           same view
 ``ccu_bank.v`` instances, ports             equal                            13,188, 277 equal   same view           same view
 ``ccu_top.lef`` size, pins                  equal                            431.892 x 230.580,  same view           same view
                                                                              337 pins equal
@@ -531,12 +532,11 @@ Model against partition views, setup        1 ps                             0.6
 Model against partition views, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
 Model against flat, top ports, setup        1 ps                             0.6 ps              0.6 ps              0.6 ps
 Model against flat, top ports, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
-Model against flat, partition scan inputs   50 ps                            47.3 ps, 51.7 ps    44.0 ps, 44.5 ps    34.7 ps, 29.3 ps
-                                                                             (fail)
-Model against flat, partition scan outputs  50 ps                            4.1 ps              4.7 ps              5.5 ps
-Model against flat, output hold             not judged                       38.8 ps, 342 ps     30.8 ps, 254 ps     24.0 ps, 206 ps
-Worst port setup slack, flat and model      shown                            -445.8, -445.6 ps   -178.9, -178.7 ps   -23.2, -23.0 ps
-Worst input hold slack, flat and model      shown                            -474.8, -474.8 ps   -368.2, -368.2 ps   -307.4, -307.4 ps
+Model against flat, partition scan inputs   50 ps                            48.7 ps, 26.0 ps    44.1 ps, 22.6 ps    34.8 ps, 17.6 ps
+Model against flat, partition scan outputs  50 ps                            4.2 ps              5.5 ps              6.2 ps
+Model against flat, output hold             not judged                       38.3 ps, 338 ps     30.1 ps, 248 ps     23.2 ps, 198 ps
+Worst port setup slack, flat and model      shown                            -434.4, -434.2 ps   -160.3, -160.1 ps   -1.2, -0.9 ps
+Worst input hold slack, flat and model      shown                            -434.4, -434.4 ps   -332.0, -334.2 ps   -276.7, -281.7 ps
 ==========================================  ===============================  ==================  ==================  ==================
 
 The partition scan ports are the ``scan_in`` and ``scan_out`` bits of
@@ -544,8 +544,8 @@ chains 0 to 15, which are wired to partition pins without a register of
 the top between. There the partition's Liberty view differs from the flat
 partition, because its check arcs are single values taken at an ideal
 input slew. For the scan inputs the figures are setup, then hold. For
-output hold the first figure is the worst of the ingress and egress
-outputs and the second that of the ``scan_out`` bits of banks 4 to 7.
+output hold the first figure is the worst of the top's own outputs and
+the second that of the partitions' ``scan_out`` bits.
 Negative slacks here come from the comparison constraints, which give the
 ports no share of the clock insertion delay, so they are not the slice's
 timing.
