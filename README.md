@@ -11,7 +11,7 @@ on four banks. Configuration and counters sit on an 8-bit register ring in
 `ring_clk`. The implementation is ASAP7, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![ccu_top routed, top run 14 with its ECO (make image-top): the spine between the two rows of partitions](runs/ccu_top_routed_14.png)
+![ccu_top routed, top run 15 with its ECO (make image-top): the spine between the two rows of partitions](runs/ccu_top_routed_15.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), integration notes (`doc/integration.rst`) and
@@ -19,39 +19,34 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. `ccu_bank` gives SIGNOFF PASS on bank run 12
-(the flow at commit e8de354; figures in `runs/signoff.csv`), and
-`signoff run --release` on the same build also gives SIGNOFF PASS (29
+Both levels give SIGNOFF PASS, and every own check passes, but not yet
+from one `make signoff` run from a clean checkout, so the design is not
+signed off as its specification defines it. `ccu_bank` gives SIGNOFF PASS
+on bank run 12 (the flow at commit e8de354; figures in `runs/signoff.csv`),
+and `signoff run --release` on the same build also gives SIGNOFF PASS (29
 checks, 15 minutes on 4 cores). Its sign-off configuration has since named
 the project's SRAM model and gained a partition bench run. Only `bench`,
 `gatesim` and `mutants` were run again with the model, and `bench` and
-`mutants` again after the added run, and all passed.
-Bank run 13, built with the partition's ECO in the route session, is
-identical to bank run 12 in DEF, SPEF and netlist.
+`mutants` again after the added run, and all passed. Bank run 13, built
+with the partition's ECO in the route session, is identical to bank run 12
+in DEF, SPEF and netlist.
 
-`ccu_top` run 14 (record `runs/ccu_top_run14.rst`) takes top run 13's
-clock tree database, built on bank run 12's views, through the global route
-and route stage at commit a87b4b9. The global route stage now buffers wires
-over 150 um and sizes the clock tree on the global routes, and the ECO
-repairs on the extracted parasitics with every changed net estimated again,
-in rounds, each judged on a new extraction. The detailed route ended clean
-in seven passes and 2 h 3 min on 14 threads, and the ECO's two rounds in
-four and two passes (1 h 12 min and 57 min), so the route stage took 4 h 27
-min. On its sign-off run setup and hold are met in every mode at every
-corner (+13.9 ps setup at SS, hold +17.6 ps at SS, +9.2 ps at TT and +3.0
-ps at FF), and the clock slew at every tree pin is at most 56.8 ps at SS
-(own check). The sign-off run gave SIGNOFF FAIL on two checks:
+`ccu_top` gives SIGNOFF PASS on top run 15 (record
+`runs/ccu_top_run15.rst`), 29 checks passed in a whole run of 63 minutes
+beside the own checks. Top run 15 takes top run 14's global route database
+(bank run 12's views) through the route stage at commit 10e4083, whose ECO
+splits a buffer when its extracted net is over the slew limit. That closed
+the last miss of top run 14, the test enable slew of six clock gates in
+the staging buffer. Setup and hold are met in every mode at every corner
+(+13.8 ps setup at SS, hold +18.1 ps at SS, +10.8 ps at TT and +5.0 ps at
+FF), and the clock slew at every tree pin is at most 56.8 ps at SS (own
+check). The route stage took 4 h 33 min on 14 threads. The slew limit is
+met narrowly: the worst pin is the input of the second split's new buffer
+in the scan enable tree, 316.2 ps at FF against 320 ps.
 
-- The slew limit, on the test enable pins of six clock gates in the staging
-  buffer, by 2 ps at SS and 12.5 ps at FF (0.3325 ns against 0.32 ns). The
-  ECO's slew repair runs while `scan_enable` is held by its case analysis,
-  which likely hides that net from it (not yet tried). It stands in
-  `signoff/pending`.
-- `record`, because `runs/signoff.csv` still held top run 11b's figures.
-  It now holds top run 14's, which only a whole run can judge.
-
-The own checks on top run 14 pass, flat timing with the partitions
-included.
+The own checks on top run 15 pass, flat timing with the partitions
+included, and the integration views built from it read back within every
+tolerance.
 
 Figures below are sign-off's unless named otherwise.
 
@@ -67,30 +62,31 @@ and a bench on the partition's ports checks its response outputs. The
 sign-off configurations now simulate the project's SRAM model, which checks
 the order of every macro access and can invert one stored bit on request,
 and every mutant is caught at both levels. A clean checkout of commit
-ce7c895 passed `.ci/run` with an empty HOME in 14 minutes (11 checks
+a694cbb passed `.ci/run` with an empty HOME in 14 minutes (11 checks
 passed, 0 failed), coverage and mutants included. Later commits change
-run records and this file only. Each figure in the table names its run.
+this file only. Each figure in the table names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` +0.0139 ns, flat with the partitions +0.0129 ns | bank run 12 (signoff `slack`), top run 14 (signoff `slack`, `make flat-timing`) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` +0.0030 ns at FF, +0.0092 ns at TT and +0.0176 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0176 ns at SS | bank run 12 (signoff `slack`), top run 14 (signoff `slack`, `make flat-timing`) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew passes, own check 56.8 ps at SS, 49.5 ps at TT and 47.3 ps at FF | bank run 12, top run 14 (signoff `clocks`, `make clock-slew`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` +0.0138 ns, flat with the partitions +0.0127 ns | bank run 12 (signoff `slack`), top run 15 (signoff `slack`, `make flat-timing`) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` +0.0050 ns at FF, +0.0108 ns at TT and +0.0181 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0181 ns at SS | bank run 12 (signoff `slack`), top run 15 (signoff `slack`, `make flat-timing`) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew passes, own check 56.8 ps at SS, 49.6 ps at TT and 47.3 ps at FF | bank run 12, top run 15 (signoff `clocks`, `make clock-slew`) |
 | Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 14, routed (`make ir-final-top`, signoff `ir`) |
-| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.74%, `VDD_SW` 1.76%, `VSS` 1.60%, `VDD` at the four-bank peak 2.03% (estimates, SRAMs at their stated 3 mW) | top run 14 with bank run 12 (`make ir-maps`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes and the ECO rounds' four and two, every item of signoff `routing` and `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 14 (router, signoff) |
-| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 14 (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | bank run 12, top run 14 (signoff `gatesim`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 15, routed (`make ir-final-top`, signoff `ir`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.74%, `VDD_SW` 1.76%, `VSS` 1.60%, `VDD` at the four-bank peak 2.03% (estimates, SRAMs at their stated 3 mW) | top run 15 with bank run 12 (`make ir-maps`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes and the ECO rounds' six and four, every item of signoff `routing` and `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 15 (router, signoff) |
+| Slew and capacitance | the kit's limits (0.32 ns slew) | `ccu_bank` pass; `ccu_top` worst slew 0.3171 ns at SS and 0.3162 ns at FF, worst capacitance 19.02 fF against 23.04 fF | bank run 12, top run 15 (signoff `electrical`) |
+| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 15 (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | bank run 12, top run 15 (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
-| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.71% of routed cells, 19.03% with the partitions | bank run 12, top run 14 (`make level-metrics`) |
+| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.70% of routed cells, 19.02% with the partitions | bank run 12, top run 15 (`make level-metrics`) |
 | Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 11 |
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
-| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 14 with the routed partitions of bank run 12) | `make scan-flush-full` |
-| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 14) | `make reset-xsim-bank`, `make reset-xsim-top` |
-| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle (routed top of top run 14, partitions of bank run 12) | `make clamp-xsim` |
-| Placed cells | about 194,000 planned | 147,226 (8 x 12,028 routed partitions + 51,002 in the routed top), at `STAGE_ENTRIES` 20 | bank run 12, top run 14 (`make level-metrics`) |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 15 with the routed partitions of bank run 12) | `make scan-flush-full` |
+| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 15) | `make reset-xsim-bank`, `make reset-xsim-top` |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle (routed top of top run 15, partitions of bank run 12) | `make clamp-xsim` |
+| Placed cells | about 194,000 planned | 147,340 (8 x 12,028 routed partitions + 51,116 in the routed top), at `STAGE_ENTRIES` 20 | bank run 12, top run 15 (`make level-metrics`) |
 | SRAMs | 32 | 32 | |
 | Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 20 of 20, `ccu_bank` 30 of 30 and 20 of 20 (with the partition bench; 29 and 19 by the top's bench alone) | signoff `mutants` |
 | RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | signoff `coverage` |
@@ -130,7 +126,7 @@ the planned total.
   with no unknown at an always-on flip-flop or port in 13,031 cycles (record
   `runs/ccu_top_clamp_modes.rst`).
 - Static drop of both rails summed over the two levels, with maps, within
-  3% at 1.25 times the peak on top runs 13 and 14 with bank run 12 (records
+  3% at 1.25 times the peak on top runs 13 to 15 with bank run 12 (records
   `runs/ccu_top_ir_rails.rst`, `runs/ccu_top_run13.rst`, estimates).
 - The own flat-timing check fails on an output port with logic and no
   timed path in the functional modes (seen to fail on constraints that take
@@ -138,16 +134,17 @@ the planned total.
   whose budget refers to a stopped clock shows no path at all, and the
   check does not see it.
 - `make views` builds the integration views of `ccu_top` from the routed
-  databases, and `make views-readback` reads each back and compares it
-  (last built from top run 13, one comparison over its tolerance, listed
-  under Open).
-- Setup and hold of the top in every mode at every corner, in sign-off on
-  top run 14 (setup +13.9 ps at SS, hold +3.0 ps at FF): the ECO repairs on
-  the extracted parasitics with every changed net estimated again, in
-  rounds, and times hold from the partitions with a further derate on
-  their views (record `runs/ccu_top_run14.rst`).
+  databases, and `make views-readback` reads each back and compares it.
+  Built from top run 15 with bank run 12, every view reads back within its
+  tolerance (`doc/integration.rst`).
+- `ccu_top` gives SIGNOFF PASS on top run 15 (setup +13.8 ps at SS, hold
+  +5.0 ps at FF): the ECO repairs on the extracted parasitics with every
+  changed net estimated again, in rounds, times hold from the partitions
+  with a further derate on their views, and splits a buffer whose
+  extracted net is over the slew limit (records `runs/ccu_top_run14.rst`,
+  `runs/ccu_top_run15.rst`).
 - Clock slew at every tree pin of the top within 60 ps at every corner
-  and mode (56.8 ps at SS on top run 14, own check), port skew and routing
+  and mode (56.8 ps at SS on top run 15, own check), port skew and routing
   pass: the clock tree stage moves far registers to the nearest leaf of
   their tree, and the global route stage sizes and splits clock drivers
   on the global routes (records `runs/ccu_top_run13.rst`,
@@ -178,14 +175,19 @@ the planned total.
 
 ### Open
 
-- `ccu_top` is not signed off. Its last sign-off run (top run 14, with its
-  two ECO rounds) misses only the slew limit on six test enable pins of the
-  staging buffer's clock gates (12.5 ps over at FF), which stands in
-  `signoff/pending`. The next step is to run the slew repair of the global
-  route and the ECO with `scan_enable` free of its case analysis.
-- The top's route stage took 4 h 27 min on top run 14, because each of the
-  ECO's detailed routes sweeps the whole top at least once (32 and 31
-  minutes in the first round, 33 and 24 in the second) before it works on
+- The design is not signed off by one `make signoff` run from a clean
+  checkout. Its two SIGNOFF PASS verdicts come from separate runs (bank
+  run 12, top run 15), and the own checks were run on those builds.
+- The scan enable tree of the top meets the slew limit only narrowly. The
+  placement's repair built it as a chain of buffers with 49 to 73 loads a
+  net over up to 130 um, routed on M2 and M3, and the ECO's split mends
+  one level of it a round: on top run 15 the input of the second split's
+  new buffer reads 316.2 ps at FF against 320 ps. Building that tree with
+  fewer loads a net at placement was not tried (record
+  `runs/ccu_top_run15.rst`).
+- The top's route stage took 4 h 33 min on top run 15, because each of the
+  ECO's detailed routes sweeps the whole top at least once (31 and 29
+  minutes in the first round, 31 and 32 in the second) before it works on
   the marked tiles. A trial of the ECO in a session of its own, with the
   untouched nets held fixed, still swept the whole top and then stopped on
   a pin without access (record `runs/ccu_top_run14.rst`).
@@ -203,20 +205,20 @@ the planned total.
   most that the bench check takes).
 - The IR figures rest on the SRAMs' stated 3 mW (estimates).
 - `make signoff` has not run from end to end in one call. Its stages were
-  timed separately on top runs 13 and 14 and bank run 13: the top's clock
+  timed separately on top runs 13 to 15 and bank run 13: the top's clock
   tree 24 min, global route with clock sizing and hold repair 24 min,
-  detailed route and ECO 4 h 27 min, finish and GDS 3 min, the top's
-  sign-off about an hour with the own checks beside it, and the
+  detailed route and ECO 4 h 33 min, finish and GDS 4 min, the top's
+  sign-off 63 min with the own checks beside it, and the
   partition's route stage with its ECO 67 min with other jobs beside it.
   The top's route stage dominates, and alone it takes most of the six
   hours that one call is to fit in.
-- The hand-off views were built and read back from top run 13 with bank
-  run 12 (`make views`, `make views-readback`). Every view reads back and
-  matches but one figure: the hold of the partition scan inputs at SS
-  differs by 50.8 ps between the partition's Liberty view and the flat
-  partition, against a tolerance of 50 ps. `doc/integration.rst` still
-  gives top run 11b's pin and arrival figures. Release 1.0 is not made, and
-  `signoff run --release` has not been tried on the top.
+- The views' readback passes on top run 15, but the partition scan inputs
+  stay close to their 50 ps tolerance (setup 48.7 ps apart at SS), because
+  the partition's Liberty view holds its check arcs as single values at an
+  ideal input slew. On top run 13 their hold was 50.8 ps apart and failed.
+  `doc/integration.rst` gives top run 15's readback figures, and still top
+  run 11b's insertion delays and port arrival figures. Release 1.0 is not
+  made, and `signoff run --release` has not been tried on the top.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
