@@ -93,11 +93,14 @@ BANK_GDS_LIBS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5
 # Detailed routing and the ECO after it run in one session, since the router routes again only the
 # changes made in the session that routed the design. The ECO repairs hold at three corners and slew
 # on the extracted partition where they are missed. The routed database is saved before the ECO.
+# The top waits for the partition's views, so the partition routes on fourteen threads, pinned.
+BANK_ROUTE_CORES := 14
+
 route-bank: route-grt-bank
-	$(STAGE) $(BANK)/7_2_eco.odb $(BANK)/7_1_grt.odb $(BANK_TCL) $(BANK_SDC) flow/common/netlist_report.tcl \
-	  flow/ccu_bank/corners.tcl flow/ccu_bank/detail.tcl flow/ccu_bank/eco.tcl -- \
+	STAGE_SETTINGS="threads $(BANK_ROUTE_CORES)" $(STAGE) $(BANK)/7_2_eco.odb $(BANK)/7_1_grt.odb $(BANK_TCL) $(BANK_SDC) \
+	  flow/common/netlist_report.tcl flow/ccu_bank/corners.tcl flow/ccu_bank/detail.tcl flow/ccu_bank/eco.tcl -- \
 	  env $(BANK_ENV) BANK_TYPICAL_LIBS="$(call top_libs,TT) $(TOP_LIB_DIR)/fakeram_256x64.lib" \
-	  $(OPENROAD) -log $(BANK)/logs/7_route.log flow/ccu_bank/detail.tcl
+	  openroad -exit -no_init -threads $(BANK_ROUTE_CORES) -log $(BANK)/logs/7_route.log flow/ccu_bank/detail.tcl
 
 eco-bank: route-bank
 
