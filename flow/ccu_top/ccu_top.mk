@@ -79,7 +79,7 @@ scan-top: pdn-top
 # placement
 place-top: scan-top
 	$(STAGE) $(TOP)/5_place.odb $(TOP)/4_scan.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_SS.lib flow/ccu_top/place.tcl \
-	  flow/ccu_top/pins.tcl -- \
+	  flow/ccu_top/pins.tcl flow/ccu_top/clock_split.tcl flow/common/netlist_report.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/4_scan.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/5_place.odb \
 	  $(OPENROAD) -log $(TOP)/logs/5_place.log flow/ccu_top/place.tcl
 

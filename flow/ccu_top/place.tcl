@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
+source flow/common/netlist_report.tcl
 
 read_db $::env(TOP_START)
 source $::env(TOP_PLATFORM_DIR)/liberty_suppressions.tcl
@@ -24,6 +26,44 @@ estimate_parasitics -placement
 repair_design
 read_sdc $::env(TOP_SDC)
 repair_design
+
+# test control trees
+# The repair builds the scan enable tree as buffers of up to 74 loads a net. In top run 15 one such net
+# of 64 loads, 62 um from its buffer, read 280 ps of slew at FF on the global routes and 332 ps
+# extracted, against the kit's 320 ps, and each ECO round that split it moved the miss one level up the
+# tree. Every net of the scan_enable and scan_mode trees is split here until it drives at most 40
+# loads, and the twins stand at the middle of their loads.
+set tree_load_limit 40
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set crowded {}
+  set pending [lmap port {scan_enable scan_mode} {[$block findBTerm $port] getNet}]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      incr loads
+      if {[cell_kind [$inst getMaster]] eq "buffer"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$loads > $tree_load_limit && $driver ne "" && [cell_kind [$driver getMaster]] eq "buffer"} {
+      lappend crowded $driver
+    }
+  }
+  if {[llength $crowded] == 0} break
+  foreach driver $crowded {
+    set twin [split_clock_driver $driver]
+    [$block findNet $twin] setSigType SIGNAL
+  }
+  puts "test control trees, pass $pass: [llength $crowded] nets over $tree_load_limit loads split"
+}
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters {SDFH*} -left 2 -right 2
 detailed_placement
