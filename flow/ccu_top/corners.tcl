@@ -132,3 +132,14 @@ proc size_clock_drivers {target_ps refresh} {
     if {$sized == 0} break
   }
 }
+
+# Hold from the partitions is judged against arcs 5% earlier than the SDC's derate. The partition's
+# view has one clock-to-output arc, from the late arrival, and flat timing read hold from the partition
+# outputs 5 to 7 ps worse at FF and 10 to 15 ps worse at SS than the view of bank run 11 did.
+proc derate_partition_views {corners} {
+  set partition_views [get_lib_cells */ccu_bank]
+  if {[llength $partition_views] != $corners} {
+    error "partition views found at [llength $partition_views] corners, not $corners"
+  }
+  set_timing_derate -cell_delay -early 0.90 $partition_views
+}

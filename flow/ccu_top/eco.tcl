@@ -1,13 +1,6 @@
 # ECO on the routed top, sourced by the route stage in the router's own session
 
-# Hold from the partitions is repaired against arcs 5% earlier than the SDC's derate. The partition's
-# view has one clock-to-output arc, from the late arrival, and flat timing read hold from the partition
-# outputs 5 to 7 ps worse at FF and 10 to 15 ps worse at SS than the view of bank run 11 did.
-set partition_views [get_lib_cells */ccu_bank]
-if {[llength $partition_views] != 3} {
-  error "partition views found at [llength $partition_views] corners, not 3"
-}
-set_timing_derate -cell_delay -early 0.90 $partition_views
+derate_partition_views 3
 
 # A saved database is extracted in a session of its own, because extraction orders every routed net's
 # wire in the database and drops the router's patches. The timer reads the SPEF.
@@ -157,7 +150,9 @@ proc split_slow_nets {stage} {
 # timing that the next round reads: in top run 13 the clock driver sizing and the routes laid again
 # with it took 20 ps off one leaf buffer's delay at FF, after the hold repair of that round. The first
 # round repairs any miss of setup, hold at every corner, the clock slew target and the electrical
-# limits, and a second round follows for setup, hold and the electrical limits.
+# limits, and a second round follows for setup, hold and the electrical limits. A round routes the whole
+# top again (over an hour), so the clock tree alone starts one only when it reads over 59 ps, 1 ps
+# inside the limit, and a round started for another miss sizes the tree to 57 ps.
 set database $::env(TOP_ROUTED)
 set last_round 3
 for {set round 1} {$round <= $last_round} {incr round} {
@@ -175,7 +170,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
     if {$wns < 0 || $hold < 0} {
       set misses 1
     }
-    if {$corner ne "typical" && $slew > 57.0} {
+    if {$corner ne "typical" && $slew > 59.0} {
       set clock_misses 1
     }
   }

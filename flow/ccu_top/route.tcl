@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 load_top_corners $::env(TOP_START) $::env(TOP_SDC)
 check_top_constraints
 
+# Hold is repaired here against the partition views that the ECO judges by. With the SDC's derate
+# alone, hold at SS fell from +13.5 ps on the repaired global routes to +3.4 ps in the first ECO
+# extraction of top run 15, most of it on paths from the partitions.
+derate_partition_views 2
+
 # global route
 # M8 and M9 carry only the power meshes, so signals stop at M7. M2 and M3 held most of the first
 # detailed-route pass's violations in top run 9 (end-of-line keep-outs and shorts at pin access), so
@@ -60,8 +65,32 @@ set_case_analysis 0 $test_enable
 detailed_placement
 global_route -congestion_report_file [stage_report 7_congestion_repaired.rpt]
 estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report 7_grt_electrical.rpt]
 set routed [report_corners repaired_global_route]
+
+# Legalizing the hold buffers and routing again took hold at FF from the 8 ps margin to -2.7 ps in top
+# run 14, and detailed routing took 2 ps more. The ECO then needed a round of repair and incremental
+# routing, which sweeps the whole top (over an hour). Hold is repaired again on the new global routes,
+# at most twice, until both corners keep 5 ps.
+set hold_kept 5.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set short 0
+  foreach corner {slow fast} {
+    if {[lindex [dict get $routed $corner] 2] < $hold_kept} {
+      set short 1
+    }
+  }
+  if {!$short} break
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  unset_case_analysis $test_enable
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  set_case_analysis 0 $test_enable
+  detailed_placement
+  global_route -congestion_report_file [stage_report 7_congestion_hold_$pass.rpt]
+  estimate_parasitics -global_routing
+  set routed [report_corners hold_repair_$pass]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report 7_grt_electrical.rpt]
 
 # Detailed routing starts only with timing nearly met on the global routes. The top is let through
 # at 50 ps, so that this first pass reaches GDS and sign-off with its misses listed (top run 8: setup
