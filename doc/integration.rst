@@ -63,10 +63,10 @@ drops at the eight-bank and four-bank peaks to ``build/checks/ir_final``,
 ``build/checks/ir_maps/summary.txt`` with a map of each rail, and ``make
 clamp-xsim`` writes its report to ``build/checks/clamp_xsim``.
 
-The figures in this document come from the set built from top run 11b
-and bank run 12, the partition run whose views top run 11b was built on,
-unless a section names another run. Top run 11b is not signed off
-(Dunmore-CCU README), so the views carry its hold misses.
+The figures in this document come from the set built from top run 15
+and bank run 12, the partition run whose views top run 15 was built on,
+unless a section names another run. Both runs give SIGNOFF PASS, but
+not from one ``make signoff`` run (Dunmore-CCU README).
 
 Outline and pins
 ----------------
@@ -75,7 +75,7 @@ The slice is 431.892 um wide and 230.580 um tall, origin at its lower
 left corner. Every signal pin sits on the west or east edge, on M4 or M6,
 between y = 88.9 um and y = 141.7 um, within the spine, and clear of the
 M6 straps. Pins are placed with the cells, so the table below holds for
-top runs 11 and 12, which share their placement.
+top runs 11 to 15, which share their placement.
 
 =================================================  =====  ======  ===============
 Ports                                              Edge   Layers  y (um)
@@ -196,20 +196,22 @@ insertion delay counted in. The arcs carry no derate and no clock
 uncertainty, so the chip's constraints must add the 5% early and late
 derates and the uncertainty (35 ps setup, 10 ps hold). The insertion delay is
 given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock
-pins.
+pins. The table gives the least of the minimum path's rise and fall and
+the greatest of the maximum path's, in the models built from top run 15
+with bank run 12.
 
 ======  ========================  =============================
 Corner  ``clk`` insertion (ps)    ``ring_clk`` insertion (ps)
 ======  ========================  =============================
-SS      326 to 633                122 to 137
-TT      251 to 481                93 to 106
-FF      209 to 394                77 to 88
+SS      314 to 630                121 to 149
+TT      241 to 459                92 to 111
+FF      200 to 369                76 to 91
 ======  ========================  =============================
 
 The port budgets of the specification count from the mean clock arrival
-at the slice's port registers, which is 546.8 ps for ``clk`` and 135.6 ps
-for ``ring_clk`` at SS, and 340.9 ps and 85.5 ps at FF (``make
-flat-timing`` on top run 11b). The chip's clock tree must therefore reach
+at the slice's port registers, which is 522.6 ps for ``clk`` and 134.7 ps
+for ``ring_clk`` at SS, and 321.2 ps and 85.0 ps at FF (``make
+flat-timing`` on top run 15). The chip's clock tree must therefore reach
 the slice's clock pins that much earlier than the parser's and the
 scheduler's registers for the budgets to hold as specified.
 
