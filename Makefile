@@ -191,7 +191,7 @@ reset-xsim-bank: $(CHECK_BANK_DATABASE)
 	scripts/reset_xsim.sh $(CHECK_BANK_DATABASE) build/checks/reset_xsim_bank
 
 # whole sign-off: both levels to GDS, the sign-off command at each level and the project's own checks
-SIGNOFF_RUN_J := -j 8
+SIGNOFF_RUN_J := -j 10
 
 .PHONY: signoff signoff-bank signoff-top signoff-checks
 
