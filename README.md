@@ -29,7 +29,8 @@ the project's SRAM model and gained a partition bench run. Only `bench`,
 `gatesim` and `mutants` were run again with the model, and `bench` and
 `mutants` again after the added run, and all passed. Bank run 13, built
 with the partition's ECO in the route session, is identical to bank run 12
-in DEF, SPEF and netlist.
+in DEF, SPEF and netlist, and so is bank run 14, built from scratch at
+commit 0a63e69 with the partition routed on 14 threads.
 
 `ccu_top` gives SIGNOFF PASS on top run 15 (record
 `runs/ccu_top_run15.rst`), 29 checks passed in a whole run of 63 minutes
@@ -42,11 +43,18 @@ the staging buffer. Setup and hold are met in every mode at every corner
 FF), and the clock slew at every tree pin is at most 56.8 ps at SS (own
 check). The route stage took 4 h 33 min on 14 threads. The slew limit is
 met narrowly: the worst pin is the input of the second split's new buffer
-in the scan enable tree, 316.2 ps at FF against 320 ps.
+in the scan enable tree, 316.2 ps at FF against 320 ps. `signoff run
+--release` on top run 15 also gives SIGNOFF PASS (30 checks, 101 minutes
+on 5 cores).
 
 The own checks on top run 15 pass, flat timing with the partitions
 included, and the integration views built from it read back within every
 tolerance.
+
+Top run 16, built from synthesis at commit 59e2abf to time the flow for
+one `make signoff` run, had routed clean and was in its ECO when this
+file was written, and has not been signed off. Its record
+(`runs/ccu_top_run16.rst`) gives each stage's wall time.
 
 Figures below are sign-off's unless named otherwise.
 
@@ -155,7 +163,9 @@ the planned total.
   `runs/ccu_top_route_convergence.rst`, `runs/ccu_top_signoff_11.rst`).
 - Setup at SS is met at the top in every mode, flat with the partitions
   too, since the hit select change of R22 (+18.5 ps, top run 11b).
-- `signoff run --release` on the partition gives SIGNOFF PASS (bank run 12).
+- `signoff run --release` gives SIGNOFF PASS on the partition (bank run 12)
+  and on the top (top run 15, 30 checks in 101 minutes on 5 cores), with
+  every figure of `record` matching `runs/signoff.csv`.
 - Both ECO stages run in the detailed route's own session and extract a
   saved database in a session of their own, because extraction in the
   route session dropped the router's 17,280 patches on the partition. Bank
@@ -178,19 +188,22 @@ the planned total.
 - The design is not signed off by one `make signoff` run from a clean
   checkout. Its two SIGNOFF PASS verdicts come from separate runs (bank
   run 12, top run 15), and the own checks were run on those builds.
-- The scan enable tree of the top meets the slew limit only narrowly. The
-  placement's repair built it as a chain of buffers with 49 to 73 loads a
-  net over up to 130 um, routed on M2 and M3, and the ECO's split mends
-  one level of it a round: on top run 15 the input of the second split's
-  new buffer reads 316.2 ps at FF against 320 ps. Building that tree with
-  fewer loads a net at placement was not tried (record
-  `runs/ccu_top_run15.rst`).
+- The scan enable tree of top run 15 meets the slew limit only narrowly
+  (316.2 ps at FF against 320 ps), because the placement's repair built it
+  with 49 to 73 loads a net and the ECO's split mends one level a round.
+  The placement now splits every net of the test control trees above 40
+  loads, and on top run 16 the first extraction read no pin of that tree
+  over the limit. Top run 16 has not reached sign-off (record
+  `runs/ccu_top_run16.rst`).
 - The top's route stage took 4 h 33 min on top run 15, because each of the
   ECO's detailed routes sweeps the whole top at least once (31 and 29
   minutes in the first round, 31 and 32 in the second) before it works on
   the marked tiles. A trial of the ECO in a session of its own, with the
   untouched nets held fixed, still swept the whole top and then stopped on
-  a pin without access (record `runs/ccu_top_run14.rst`).
+  a pin without access (record `runs/ccu_top_run14.rst`). On top run 16
+  the first extraction still started a round: hold at FF missed by 2.2 ps
+  on a partition scan input, and seven pins of functional nets that the
+  placement's repair buffered read over the slew limit.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
@@ -204,21 +217,23 @@ the planned total.
   upset run, and the top's bench has no free run for it (twelve is the
   most that the bench check takes).
 - The IR figures rest on the SRAMs' stated 3 mW (estimates).
-- `make signoff` has not run from end to end in one call. Its stages were
-  timed separately on top runs 13 to 15 and bank run 13: the top's clock
-  tree 24 min, global route with clock sizing and hold repair 24 min,
-  detailed route and ECO 4 h 33 min, finish and GDS 4 min, the top's
-  sign-off 63 min with the own checks beside it, and the
-  partition's route stage with its ECO 67 min with other jobs beside it.
-  The top's route stage dominates, and alone it takes most of the six
-  hours that one call is to fit in.
+- `make signoff` has not run from end to end in one call, and with the
+  present flow it would take about seven hours, against the six that it
+  must fit in. Timed stage by stage on bank run 14 and top run 16 (record
+  `runs/ccu_top_run16.rst`): the partition 42 min now that it routes on 14
+  threads (its route stage 35 min, from 67 min on 4 threads), the top's
+  synthesis to scan 6 min, placement 19 min, clock tree 26 min, global
+  route with its hold repairs 39 min, detailed route 2 h 31 min, one ECO
+  round over an hour, finish and GDS 4 min, and the top's sign-off about
+  an hour. The top's detailed route and the ECO round dominate. The
+  ECO round is started by hold and slew misses that appear only on the
+  extracted layout, and its detailed route sweeps the whole top.
 - The views' readback passes on top run 15, but the partition scan inputs
   stay close to their 50 ps tolerance (setup 48.7 ps apart at SS), because
   the partition's Liberty view holds its check arcs as single values at an
   ideal input slew. On top run 13 their hold was 50.8 ps apart and failed.
-  `doc/integration.rst` gives top run 15's readback figures, and still top
-  run 11b's insertion delays and port arrival figures. Release 1.0 is not
-  made, and `signoff run --release` has not been tried on the top.
+  Release 1.0 is not made, because no `make signoff` run from a clean
+  checkout has given its figures.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
