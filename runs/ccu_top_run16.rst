@@ -150,9 +150,21 @@ an hour, the finish a few minutes, and the top's sign-off about an hour.
 The top's detailed route and the ECO round dominate. Two causes of the
 ECO round remain. Each legalization and new global route of hold buffers
 takes 5 to 11 ps back at FF, so the global route stage does not reach the
-margin that would carry hold through detailed routing. Functional nets
-that the placement's repair builds with many loads read over the slew
-limit once extracted, as the scan enable tree did. The ECO's detailed
+margin that would carry hold through detailed routing. And weak gates on long
+wires read over the slew limit once extracted. The seven pins of top run
+16 sit on two nets, each driven by a gate of the smallest drive::
+
+    Net _33109_   Wire capacitance: 28.78   Number of loads: 3
+     _49906_/Y output (NAND2x1_ASAP7_75t_SL) (233, 112)
+     _51468_/B input (AOI21x1_ASAP7_75t_R) 0.74-1.24 (289, 113)
+    Net u_front.u_entries.g_entry[9].u_identity_gate.enable   Wire capacitance: 18.68   Number of loads: 4
+     _43163_/Y output (NOR2x1_ASAP7_75t_R) (143, 111)
+
+The global route stage's repair judged both within the limit on the global
+routes. A slew margin in that repair (``repair_design -slew_margin``),
+sized from the gap between the global-route estimate and the extraction
+(280 ps against 332 ps on the scan enable net of top run 15), would size
+such drivers before detailed routing. It was not tried. The ECO's detailed
 route sweeps the whole top in every round, whatever the size of the
 change, and no option of the router was found that confines it.
 Top run 16 did not reach sign-off in this session.

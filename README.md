@@ -70,9 +70,10 @@ and a bench on the partition's ports checks its response outputs. The
 sign-off configurations now simulate the project's SRAM model, which checks
 the order of every macro access and can invert one stored bit on request,
 and every mutant is caught at both levels. A clean checkout of commit
-a694cbb passed `.ci/run` with an empty HOME in 14 minutes (11 checks
-passed, 0 failed), coverage and mutants included. Later commits change
-this file only. Each figure in the table names its run.
+6eb30f3 passed `.ci/run` with an empty HOME in 21 minutes (11 checks
+passed, 0 failed), coverage and mutants included, beside a detailed route
+on 14 threads. Later commits change documents only. Each figure in the
+table names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
