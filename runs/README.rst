@@ -50,7 +50,7 @@ top 13   GDS with ECO, whole sign-off run (FAIL)           0.021   0.000   -0.01
 top 14   GDS, two ECO rounds, whole sign-off run (FAIL)    0.014   0.000   0.003   0         0    8,199, die 431.9 x 230.6       `ccu_top_run14.rst`_
 top 15   GDS, two ECO rounds, whole sign-off run (PASS)    0.014   0.000   0.005   0         0    8,208, die 431.9 x 230.6       `ccu_top_run15.rst`_
 bank 14  GDS on 14 route threads, same as bank run 12      0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_run16.rst`_
-top 16   detailed route, first ECO extraction              0.021   0.000   -0.002  0         0    die 431.9 x 230.6              `ccu_top_run16.rst`_
+top 16   final database, one ECO round; no sign-off run    0.020   0.000   0.005   0         0    die 431.9 x 230.6              `ccu_top_run16.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 12 and top run 15 are the current state. Bank run 14 and top
@@ -58,9 +58,10 @@ run 16 time the flow for one ``make signoff`` run (`ccu_top_run16.rst`_).
 Bank run 14 is bank run 12 built again on 14 route threads, identical in
 DEF, netlist and SPEF. Top run 16 was built from synthesis with test
 control trees of at most 40 loads a net and hold repaired again on the
-global routes. Its row gives the ECO's first extraction, before the ECO
-round that its hold and slew misses started, and it did not reach
-sign-off. Top run 15 takes top
+global routes. Its row gives the ECO's last extraction, after the one
+round that the first extraction's hold and slew misses started. It
+reached its final database at the end of a session, and no sign-off run
+was made on it. Top run 15 takes top
 run 14's global route database through the route stage again, with an ECO
 that splits a buffer whose extracted net is over the slew limit
 (`ccu_top_run15.rst`_). Its row gives sign-off's setup at SS and hold at

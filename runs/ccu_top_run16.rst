@@ -126,7 +126,9 @@ detailed route                              1 h 59 min, 7 passes            2 h 
                                                                             3, 3, 0)
 first extraction, FF hold                   -4.7 ps                         -2.2 ps
 first extraction, pins over the slew limit  6 (scan enable tree)            7 (functional nets)
-ECO rounds                                  2 (1 h 12 min and 1 h 6 min)    ROUNDS
+ECO rounds                                  2 (1 h 12 min and 1 h 6 min)    1 (1 h 12 min: 384, 12, 12, 0
+                                                                            violations)
+route stage                                 4 h 33 min                      3 h 54 min
 ==========================================  ==============================  ==============================
 
 The detailed route of top run 16 took 32 min longer than top run 15's. Its
@@ -138,7 +140,17 @@ in a seventh pass of 11 minutes.
 Result
 ------
 
-RESULT
+The second extraction closed the ECO after one round::
+
+    eco_2 slow: WNS 20.4 ps, TNS 0.0 ps, hold 18.8 ps, clock slew 54.2 ps
+    eco_2 fast: WNS 283.6 ps, TNS 0.0 ps, hold 5.0 ps, clock slew 47.4 ps
+    eco_2 typical: hold 12.0 ps
+    eco: ended after 1 rounds of repair
+
+No pin read over the slew or capacitance limit. The route stage took 3 h
+54 min (14,025 s), 39 minutes less than top run 15's, and the finish 176
+s. Top run 16 reached its final database at the end of the session, and
+neither sign-off nor the own checks were run on it.
 
 What is left
 ------------
@@ -167,4 +179,3 @@ sized from the gap between the global-route estimate and the extraction
 such drivers before detailed routing. It was not tried. The ECO's detailed
 route sweeps the whole top in every round, whatever the size of the
 change, and no option of the router was found that confines it.
-Top run 16 did not reach sign-off in this session.

@@ -52,9 +52,11 @@ included, and the integration views built from it read back within every
 tolerance.
 
 Top run 16, built from synthesis at commit 59e2abf to time the flow for
-one `make signoff` run, had routed clean and was in its ECO when this
-file was written, and has not been signed off. Its record
-(`runs/ccu_top_run16.rst`) gives each stage's wall time.
+one `make signoff` run, reached its final database with one ECO round in
+place of two (route stage 3 h 54 min, setup +20.4 ps at SS and hold +5.0
+ps at FF on the ECO's last extraction). No sign-off run or own check was
+made on it. Its record (`runs/ccu_top_run16.rst`) gives each stage's wall
+time.
 
 Figures below are sign-off's unless named otherwise.
 
@@ -225,7 +227,7 @@ the planned total.
   threads (its route stage 35 min, from 67 min on 4 threads), the top's
   synthesis to scan 6 min, placement 19 min, clock tree 26 min, global
   route with its hold repairs 39 min, detailed route 2 h 31 min, one ECO
-  round over an hour, finish and GDS 4 min, and the top's sign-off about
+  round 1 h 22 min with both extractions, finish and GDS 4 min, and the top's sign-off about
   an hour. The top's detailed route and the ECO round dominate. The
   ECO round is started by hold and slew misses that appear only on the
   extracted layout, and its detailed route sweeps the whole top.
