@@ -147,7 +147,11 @@ The second extraction closed the ECO after one round::
     eco_2 typical: hold 12.0 ps
     eco: ended after 1 rounds of repair
 
-No pin read over the slew or capacitance limit. The route stage took 3 h
+No pin read over the slew or capacitance limit.
+
+.. image:: ccu_top_routed_16.png
+
+The picture is the final database of top run 16 (``make image-top``). The route stage took 3 h
 54 min (14,025 s), 39 minutes less than top run 15's, and the finish 176
 s. Top run 16 reached its final database at the end of the session, and
 neither sign-off nor the own checks were run on it.

@@ -227,10 +227,11 @@ the planned total.
   threads (its route stage 35 min, from 67 min on 4 threads), the top's
   synthesis to scan 6 min, placement 19 min, clock tree 26 min, global
   route with its hold repairs 39 min, detailed route 2 h 31 min, one ECO
-  round 1 h 22 min with both extractions, finish and GDS 4 min, and the top's sign-off about
-  an hour. The top's detailed route and the ECO round dominate. The
-  ECO round is started by hold and slew misses that appear only on the
-  extracted layout, and its detailed route sweeps the whole top.
+  round 1 h 22 min with both extractions, finish and GDS 4 min, and the
+  top's sign-off about an hour. The top's detailed route and the ECO round
+  dominate. The ECO round is started by hold and slew misses that appear
+  only on the extracted layout, and its detailed route sweeps the whole
+  top.
 - The views' readback passes on top run 15, but the partition scan inputs
   stay close to their 50 ps tolerance (setup 48.7 ps apart at SS), because
   the partition's Liberty view holds its check arcs as single values at an
