@@ -153,7 +153,8 @@ No pin read over the slew or capacitance limit.
 
 The picture is the final database of top run 16 (``make image-top``). The route stage took 3 h
 54 min (14,025 s), 39 minutes less than top run 15's, and the finish 176
-s. Top run 16 reached its final database at the end of the session, and
+s. From synthesis to GDS, top run 16 took 5 h 27 min in one ``make``
+call. It reached its final database at the end of the session, and
 neither sign-off nor the own checks were run on it.
 
 What is left
