@@ -56,8 +56,11 @@ set hold_margin 8
 # Long wires are buffered at 150 um. The request bus from dispatch to the eight partitions spans 350 um,
 # and its drivers read 340 ps of slew on the global routes and 368 ps extracted (top run 13) against
 # the kit's 320 ps limit, while the repair by slew alone left them as they were.
+# Slew is repaired 20% inside the limit and capacitance 10% inside. In top run 16 seven pins on two
+# nets driven by x1 gates over 28.8 fF and 18.7 fF of wire read up to 343.6 ps once extracted, while
+# the global-route report after this repair had shown no violator, and they started an ECO round.
 set test_enable [get_ports scan_enable]
-repair_design -max_wire_length 150
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 10
 unset_case_analysis $test_enable
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
@@ -70,9 +73,12 @@ set routed [report_corners repaired_global_route]
 # Legalizing the hold buffers and routing again took hold at FF from the 8 ps margin to -2.7 ps in top
 # run 14, and detailed routing took 2 ps more. The ECO then needed a round of repair and incremental
 # routing, which sweeps the whole top (over an hour). Hold is repaired again on the new global routes,
-# at most twice, until both corners keep 5 ps.
-set hold_kept 5.0
-for {set pass 1} {$pass <= 2} {incr pass} {
+# at most three times, until both corners keep 8 ps, with a margin of 12 ps. In top run 16 two passes
+# of 8 ps ended at +2.9 ps at FF (+1.4 ps after the first), each legalization and new global route took
+# 5 to 11 ps back, and the detailed route took 5 ps more, to -2.2 ps on the first extraction.
+set hold_kept 8.0
+set hold_pass_margin 12
+for {set pass 1} {$pass <= 3} {incr pass} {
   set short 0
   foreach corner {slow fast} {
     if {[lindex [dict get $routed $corner] 2] < $hold_kept} {
@@ -83,7 +89,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   unset_case_analysis $test_enable
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin $setup_margin -max_buffer_percent 10
   set_case_analysis 0 $test_enable
   detailed_placement
   global_route -congestion_report_file [stage_report 7_congestion_hold_$pass.rpt]
