@@ -1,0 +1,114 @@
+Top run 16's sign-off, the ECO in a session of its own, and top run 17
+======================================================================
+
+Sign-off of top run 16
+----------------------
+
+Top run 16 (record ``ccu_top_run16.rst``) is the top built from synthesis
+at commit 59e2abf on bank run 12's views, in one ``make`` call of 5 h 27
+min to GDS with one ECO round. Its build folder was made ``build/ccu_top``
+and ``signoff run signoff/ccu_top.toml -j 8 --record`` ran on it at commit
+95fe66d, with the own checks beside it. The whole run took 62 minutes, of
+which the kit's DRC deck took 3,714 s::
+
+    PASS  drc          3 of 3 items passed, 3714 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ccu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` wrote its figures to ``runs/signoff.csv``, so the rows of
+``ccu_top`` there are top run 16's.
+
+=====================================  ==============================  ==============================
+Figure                                 Top run 15                      Top run 16
+=====================================  ==============================  ==============================
+setup at SS (sign-off)                 +13.8 ps                        +20.4 ps
+hold at SS, TT, FF (sign-off)          +18.1, +10.8, +5.0 ps           +21.9, +12.0, +5.0 ps
+worst slew pin, SS and FF              317.1 ps and 316.2 ps (at FF    316.1 ps (``_38126_/A2``) and
+                                       in the scan enable tree)        309.9 ps (``_37578_/A``)
+worst capacitance                      19.02 fF                        17.45 fF (``_41247_/Y``)
+port skew of ``clk``, SS               passes                          44.3 ps against 58.8 ps
+clock slew at every tree pin           56.8 ps at SS                   54.2 ps at SS, 47.4 ps at TT
+(``make clock-slew``)                                                  and FF
+flat timing (``make flat-timing``)     setup +12.7 ps at SS, hold      setup +20.4 ps at SS, hold
+                                       +0.8 ps at FF                   +0.8 ps at FF
+standard-cell area                     8,208.0 um2                     8,331.1 um2
+cells in the routed top                51,116                          51,943
+SLVT share with the partitions         19.02%                          18.95%
+=====================================  ==============================  ==============================
+
+Flat timing's worst hold at FF is at a scan input inside ``u_bank_4``
+(``u_bank_4/u_queue/g_entry[6].stored[126]``). The own checks ran on the
+same build and all passed: ``clock-slew`` (713 s), ``flat-timing`` (1,344
+s), ``level-metrics``, ``upf-read``, ``reset-xsim-top`` (43 reset cycles,
+400 after), ``scan-flush-full`` (all 21 chains), ``clamp-xsim`` (13,031
+cycles, 20,617 always-on state elements), ``ir-final-top`` and
+``ir-maps``. The static drop is the same as on top run 15 to the
+hundredth of a percent, since the power grid, the bumps and the power of
+the partitions are the same.
+
+The ECO in a session of its own
+-------------------------------
+
+Each ECO round of the top takes over an hour, because its detailed route
+sweeps the whole top in its first two passes, as the route did: on top run
+16 the ECO round's passes took 31 min 12 s and 32 min 48 s on 14 threads
+(6 h 32 min and 6 h 54 min of CPU time), against 32 min 56 s for the
+route's own first pass. In the route session the router ripped up and
+routed again the nets that it had routed itself.
+
+The router's source gives it an incremental mode: when the nets that it
+reads already carry wires, its first three passes route only the nets
+without wires. A trial
+(``flow/ccu_top/trials/eco_fresh_session.tcl``) read top run 16's routed
+database (``7_route.odb``, before its ECO) in a session of its own,
+removed the wires of 40 synthesized data nets of two to five pins,
+cleared the guides of every net that kept its wires, and routed globally
+and in detail on six threads, beside top run 16's sign-off run and own
+checks (load about 20 on 15 cores)::
+
+    probe: 52243 signal nets, 52223 with wires, 52223 with guides
+    probe: removed wires of 40 nets
+    probe: cleared guides of 52183 routed nets
+    probe: global route 9 s
+    probe: after global route 40 nets with guides
+    [INFO DRT-0184] Done with 224 vertical wires in 16 frboxes and 171 horizontal wires in 9 frboxes.
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:06:32, memory = 10808.86 (MB).
+        Completing 20% with 169 violations.
+        elapsed time = 00:16:52, memory = 15795.38 (MB).
+        ...
+        Completing 70% with 541 violations.
+        elapsed time = 00:48:29, memory = 16813.28 (MB).
+
+The global router routed only the 40 nets, and track assignment took
+only their wires (the ECO round of top run 16 assigned 269,820 vertical
+wires, the whole design). The first pass still went over the whole top,
+and more slowly than the route session's, and it reported 541 violations
+at 70% for 40 nets routed again. The trial was stopped there, after 48
+minutes of that pass. Where those violations lie was not read, so whether
+the router reads the stored wires' patches differently, or meets rules
+on the wires it keeps, is not known. An ECO in a session of its own is
+not faster on this router, and the ECO stays in the route session.
+
+The cost of an ECO round therefore has to be avoided at its causes, the
+misses that appear only on the extracted layout.
+
+Changes to the global route stage
+---------------------------------
+
+On top run 16 the first extraction started an ECO round for two misses:
+hold at FF, -2.2 ps at ``u_bank_7/scan_in[0]``, and seven pins on two
+functional nets over the slew limit, each net driven by an x1 gate over
+a long wire (record ``ccu_top_run16.rst``). The global route stage now
+(commit 5dca8e0):
+
+- repairs slew 20% inside the limit and capacitance 10% inside, since the
+  global-route electrical report had shown no violator on those nets and
+  the extraction read up to 343.6 ps on them;
+- repairs hold again on the new global routes until both corners keep 8
+  ps (5 ps before), with a margin of 12 ps in these passes (8 ps before),
+  at most three times (twice before). On top run 16 each legalization and
+  new global route took 5 to 11 ps back at FF, and the detailed route 5 ps
+  more.
