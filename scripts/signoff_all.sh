@@ -37,6 +37,8 @@ if [ $top_flow -ne 0 ]; then
 fi
 
 # The top's levels check reads the partition's sign-off report, so it runs after the partition group.
+# The sign-off output of an earlier run is removed first, since the IR group below waits on its lines.
+rm -f build/checks/signoff_top.txt
 step top-signoff scripts/run_checks.sh "signoff-top=make --no-print-directory signoff-top" \
   > build/checks/top_group.txt 2>&1 &
 top_group=$!
@@ -48,17 +50,27 @@ step own-checks scripts/run_checks.sh \
   "level-metrics=make --no-print-directory level-metrics" \
   "clock-slew=make --no-print-directory clock-slew" \
   "upf-read=make --no-print-directory upf-read" \
-  > build/checks/own_group.txt 2>&1
-own_status=$?
-wait $top_group
-top_status=$?
+  > build/checks/own_group.txt 2>&1 &
+own_group=$!
 
-# The top's static drop loads its own cells with sign-off's power on the workload run.
+# The top's static drop loads its own cells with sign-off's power on the workload run, so the IR group
+# starts once the sign-off run has judged power (about 16 minutes in, against about an hour for the
+# whole run, most of it the DRC deck), or once the sign-off run has ended.
+while kill -0 $top_group 2> /dev/null; do
+  if grep -qE '^(PASS|FAIL) +power ' build/checks/signoff_top.txt 2> /dev/null; then
+    break
+  fi
+  sleep 20
+done
 step ir-checks scripts/run_checks.sh \
   "ir-four-bank=make --no-print-directory ir-final-top" \
   "ir-rails=make --no-print-directory ir-maps" \
   > build/checks/ir_group.txt 2>&1
 ir_status=$?
+wait $own_group
+own_status=$?
+wait $top_group
+top_status=$?
 cat build/checks/top_group.txt build/checks/own_group.txt build/checks/ir_group.txt
 
 if [ $bank_status -ne 0 ] || [ $top_status -ne 0 ] || [ $own_status -ne 0 ] || [ $ir_status -ne 0 ]; then
