@@ -73,11 +73,12 @@ set routed [report_corners repaired_global_route]
 # Legalizing the hold buffers and routing again took hold at FF from the 8 ps margin to -2.7 ps in top
 # run 14, and detailed routing took 2 ps more. The ECO then needed a round of repair and incremental
 # routing, which sweeps the whole top (over an hour). Hold is repaired again on the new global routes,
-# at most three times, until both corners keep 8 ps, with a margin of 12 ps. In top run 16 two passes
-# of 8 ps ended at +2.9 ps at FF (+1.4 ps after the first), each legalization and new global route took
-# 5 to 11 ps back, and the detailed route took 5 ps more, to -2.2 ps on the first extraction.
+# at most three times, until both corners keep 8 ps, with a margin of 10 ps, and only the nets that a
+# pass changes are routed again. Routed again from scratch after each pass, the top did not converge:
+# in top run 17 hold at FF read -2.7, +1.5, +1.3 and -3.4 ps over three passes of 12 ps, and the
+# clock slew at SS moved between 55.7 and 60.0 ps, since every net, the clock nets too, took new routes.
 set hold_kept 8.0
-set hold_pass_margin 12
+set hold_pass_margin 10
 for {set pass 1} {$pass <= 3} {incr pass} {
   set short 0
   foreach corner {slow fast} {
@@ -88,11 +89,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {!$short} break
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+  global_route -start_incremental
   unset_case_analysis $test_enable
   repair_timing -hold -hold_margin $hold_pass_margin -setup_margin $setup_margin -max_buffer_percent 10
   set_case_analysis 0 $test_enable
   detailed_placement
-  global_route -congestion_report_file [stage_report 7_congestion_hold_$pass.rpt]
+  global_route -end_incremental -congestion_report_file [stage_report 7_congestion_hold_$pass.rpt]
   estimate_parasitics -global_routing
   set routed [report_corners hold_repair_$pass]
 }
