@@ -63,8 +63,8 @@ drops at the eight-bank and four-bank peaks to ``build/checks/ir_final``,
 ``build/checks/ir_maps/summary.txt`` with a map of each rail, and ``make
 clamp-xsim`` writes its report to ``build/checks/clamp_xsim``.
 
-The figures in this document come from the set built from top run 15
-and bank run 12, the partition run whose views top run 15 was built on,
+The figures in this document come from the set built from top run 16
+and bank run 12, the partition run whose views top run 16 was built on,
 unless a section names another run. Both runs give SIGNOFF PASS, but
 not from one ``make signoff`` run (Dunmore-CCU README).
 
@@ -75,7 +75,9 @@ The slice is 431.892 um wide and 230.580 um tall, origin at its lower
 left corner. Every signal pin sits on the west or east edge, on M4 or M6,
 between y = 88.9 um and y = 141.7 um, within the spine, and clear of the
 M6 straps. Pins are placed with the cells, so the table below holds for
-top runs 11 to 15, which share their placement.
+top runs 11 to 15, which share their placement, and for top run 16,
+whose port pins in its final database are the same as top run 15's in
+layer and position.
 
 =================================================  =====  ======  ===============
 Ports                                              Edge   Layers  y (um)
@@ -197,21 +199,31 @@ uncertainty, so the chip's constraints must add the 5% early and late
 derates and the uncertainty (35 ps setup, 10 ps hold). The insertion delay is
 given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock
 pins. The table gives the least of the minimum path's rise and fall and
-the greatest of the maximum path's, in the models built from top run 15
-with bank run 12.
+the greatest of the maximum path's, in the models built from top run 16
+with bank run 12, beside the latency that the timer gives on the same
+design (the top on its partitions' views, with the partitions' own clock
+tree paths counted in), as ``make views-readback`` reads both.
 
-======  ========================  =============================
-Corner  ``clk`` insertion (ps)    ``ring_clk`` insertion (ps)
-======  ========================  =============================
-SS      314 to 630                121 to 149
-TT      241 to 459                92 to 111
-FF      200 to 369                76 to 91
-======  ========================  =============================
+======  ===========================  ===========================  ===============================
+Corner  ``clk`` in the model (ps)    ``clk`` from the timer (ps)  ``ring_clk``, model and timer
+======  ===========================  ===========================  ===============================
+SS      333.7 to 635.3               443.5 to 635.3               121.5 to 150.5, the same
+TT      257.5 to 283.7               339.0 to 464.1               92.4 to 112.8 (92.5 least)
+FF      214.0 to 234.1               279.4 to 378.1               76.2 to 92.7, the same
+======  ===========================  ===========================  ===============================
+
+For ``ring_clk`` the models agree with the timer within 0.1 ps. For
+``clk`` they do not: the model's least insertion is 65 to 110 ps below
+the timer's at every corner, and at TT and FF its greatest insertion is
+144 to 180 ps below. Why the model writer gives these figures for ``clk``
+was not found. ``make views-readback`` fails on this comparison (tolerance
+2 ps), and the chip's clock tree must be balanced on the timer's figures,
+not on the models' clock tree paths.
 
 The port budgets of the specification count from the mean clock arrival
-at the slice's port registers, which is 522.6 ps for ``clk`` and 134.7 ps
-for ``ring_clk`` at SS, and 321.2 ps and 85.0 ps at FF (``make
-flat-timing`` on top run 15). The chip's clock tree must therefore reach
+at the slice's port registers, which is 525.6 ps for ``clk`` and 136.0 ps
+for ``ring_clk`` at SS, and 323.3 ps and 86.3 ps at FF (``make
+flat-timing`` on top run 16). The chip's clock tree must therefore reach
 the slice's clock pins that much earlier than the parser's and the
 scheduler's registers for the budgets to hold as specified.
 
@@ -503,7 +515,11 @@ The timing views are read in OpenSTA in three ways at each corner: the
 flat top from both netlists and both SPEF files (the partition's once for
 each instance), the top's netlist and SPEF with the partitions by their
 Liberty views, and the wrapper on the model. The worst setup and hold
-slack through every port is compared. Because a model holds no derate and
+slack through every port is compared. The model's clock tree paths of
+each clock (the least minimum and the greatest maximum over rise and
+fall), read from its Liberty text, are compared with the latency that
+OpenSTA reports on the partition views with the partitions' clock tree
+paths counted in, within 2 ps. Because a model holds no derate and
 no reference register, all three are timed with ``ccu_top.eight_bank.sdc``
 less its driving cell, its derates and its latency-free bounds, with the
 port delays counted from the clock edge at the port and with the resets as
@@ -511,16 +527,18 @@ inputs of their clocks. The slacks are therefore comparison figures, not
 sign-off figures.
 
 The figures below are from ``make views`` and ``make views-readback`` on
-top run 15 with bank run 12. On four threads, beside the top's sign-off
-run, the first took 4.3 minutes and the second 9 minutes. Every comparison
+top run 16 with bank run 12. On four threads, after the top's sign-off
+run, the two together took 9 minutes. Every comparison of the table
 passed. The nearest to its tolerance is the setup at the partition scan
-inputs at SS, 48.7 ps apart against 50 ps. On top run 13 the hold there was
-50.8 ps apart and failed, so this tolerance is met only narrowly.
+inputs at SS, 48.1 ps apart against 50 ps (top run 15: 48.7 ps). On top
+run 13 the hold there was 50.8 ps apart and failed, so this tolerance is
+met only narrowly. The readback as a whole fails on the clock insertion
+of ``clk``, which it compares since top run 16 (above).
 
 ==========================================  ===============================  ==================  ==================  ==================
 Check                                       Tolerance                        SS                  TT                  FF
 ==========================================  ===============================  ==================  ==================  ==================
-``ccu_top.v`` instances, ports              equal                            53,073, 334 equal   same view           same view
+``ccu_top.v`` instances, ports              equal                            53,900, 334 equal   same view           same view
 ``ccu_bank.v`` instances, ports             equal                            13,188, 277 equal   same view           same view
 ``ccu_top.lef`` size, pins                  equal                            431.892 x 230.580,  same view           same view
                                                                              337 pins equal
@@ -530,15 +548,19 @@ GDS top cell, partitions, SRAM cells        equal                            ``c
                                                                              in each
 GDS outline against the die                 10 nm an edge                    9 nm below          same view           same view
 Loaded drivers without parasitics           none                             0                   0                   0
-Model against partition views, setup        1 ps                             0.6 ps              0.6 ps              0.6 ps
+Model against partition views, setup        1 ps                             0.4 ps              0.4 ps              0.5 ps
 Model against partition views, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
-Model against flat, top ports, setup        1 ps                             0.6 ps              0.6 ps              0.6 ps
+Model against flat, top ports, setup        1 ps                             0.4 ps              0.4 ps              0.5 ps
 Model against flat, top ports, input hold   1 ps                             0.0 ps              0.0 ps              0.0 ps
-Model against flat, partition scan inputs   50 ps                            48.7 ps, 26.0 ps    44.1 ps, 22.6 ps    34.8 ps, 17.6 ps
-Model against flat, partition scan outputs  50 ps                            4.2 ps              5.5 ps              6.2 ps
-Model against flat, output hold             not judged                       38.3 ps, 338 ps     30.1 ps, 248 ps     23.2 ps, 198 ps
-Worst port setup slack, flat and model      shown                            -434.4, -434.2 ps   -160.3, -160.1 ps   -1.2, -0.9 ps
-Worst input hold slack, flat and model      shown                            -434.4, -434.4 ps   -332.0, -334.2 ps   -276.7, -281.7 ps
+Model against flat, partition scan inputs   50 ps                            48.1 ps, 36.3 ps    43.7 ps, 31.1 ps    34.6 ps, 23.1 ps
+Model against flat, partition scan outputs  50 ps                            3.6 ps              4.5 ps              4.4 ps
+Model against flat, output hold             not judged                       38.7 ps, 307 ps     30.8 ps, 227 ps     24.1 ps, 183 ps
+Model against timer, ``clk`` insertion      2 ps                             109.8 ps, 0.0 ps    81.5 ps, 180.4 ps   65.4 ps, 144.0 ps
+(least, greatest)                                                            (fails)             (fails)             (fails)
+Model against timer, ``ring_clk``           2 ps                             0.0 ps, 0.0 ps      0.1 ps, 0.0 ps      0.0 ps, 0.0 ps
+insertion (least, greatest)
+Worst port setup slack, flat and model      shown                            -406.3, -406.1 ps   -140.4, -140.2 ps   12.9, 13.1 ps
+Worst input hold slack, flat and model      shown                            -445.1, -445.1 ps   -336.4, -336.4 ps   -278.1, -282.3 ps
 ==========================================  ===============================  ==================  ==================  ==================
 
 The partition scan ports are the ``scan_in`` and ``scan_out`` bits of

@@ -44,7 +44,9 @@ views:
 READBACK_VIEWS ?= $(HANDOFF)
 READBACK ?= $(HANDOFF)/readback
 READBACK_CORNERS ?= $(HANDOFF_CORNERS)
-READBACK_TOLERANCE := all 1.0 top_in 1.0 top_out 1.0 partition_in 50 partition_out 50
+# The clock insertion of the model (its least minimum and greatest maximum clock tree path) is compared
+# with the timer's latencies on the partition views, within 2 ps.
+READBACK_TOLERANCE := all 1.0 top_in 1.0 top_out 1.0 partition_in 50 partition_out 50 insertion 2.0
 READBACK_KIT_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 READBACK_VIEW_FILES := ccu_top.bumps.csv ccu_top.upf ccu_top.gds ccu_top.lef ccu_top.v ccu_top.spef ccu_bank.v ccu_bank.spef ccu_bank.lef \
   $(foreach corner,$(HANDOFF_CORNERS),ccu_top_$(corner).lib ccu_bank_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ccu_top.$(mode).sdc)

@@ -99,7 +99,69 @@ if {$kind eq "compare"} {
         "[join [lreverse [dict get $worst_port model]]] ps" info
     }
   }
+
+  # clock insertion: the model's least minimum and greatest maximum clock tree path against the latencies
+  # that the timer gives on the partition views, from which the model was written
+  foreach source {model partition} {
+    set channel [open $output/insertion_${source}_$corner.txt]
+    while {[gets $channel line] >= 0} {
+      lassign $line clock least greatest
+      set insertion($source,$clock) [list $least $greatest]
+    }
+    close $channel
+  }
+  set limit [dict get $tolerance insertion]
+  foreach clock {clk ring_clk} {
+    if {![info exists insertion(model,$clock)] || ![info exists insertion(partition,$clock)]} {
+      summary insertion.$clock "latency of $clock" "none" fail
+      continue
+    }
+    foreach bound {min max} index {0 1} {
+      set reference_value [lindex $insertion(partition,$clock) $index]
+      set model_value [lindex $insertion(model,$clock) $index]
+      set difference [expr {abs($model_value - $reference_value)}]
+      summary insertion.$clock.$bound "$reference_value ps" \
+        [format "%s ps, off by %.1f ps, tolerance %s ps" $model_value $difference $limit] \
+        [expr {$difference <= $limit ? "pass" : "fail"}]
+    }
+  }
   exit [expr {$failures ? 1 : 0}]
+}
+
+# The model's clock tree paths, the least of the minimum's rise and fall and the greatest of the maximum's,
+# read from the Liberty text, since the timer keeps them apart from the arcs that it times.
+proc model_insertion {library clock} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set open [string first "\u007b" $text $start]
+  set depth 1
+  set end $open
+  while {$depth > 0 && $end < [string length $text] - 1} {
+    incr end
+    set character [string index $text $end]
+    if {$character eq "\u007b"} {
+      incr depth
+    } elseif {$character eq "\u007d"} {
+      incr depth -1
+    }
+  }
+  set block [string range $text $open $end]
+  set values {min {} max {}}
+  set group_pattern "timing_type *: *(min|max)_clock_tree_path(\[^\u007d\]*\u007d){3}"
+  foreach {whole bound last} [regexp -all -inline $group_pattern $block] {
+    foreach {match value} [regexp -all -inline {values\("([-0-9.eE]+)"\)} $whole] {
+      dict lappend values $bound $value
+    }
+  }
+  if {[llength [dict get $values min]] == 0 || [llength [dict get $values max]] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}[dict get $values min]] [tcl::mathfunc::max {*}[dict get $values max]]]
 }
 
 # the kit's tables carry timing groups on output pins, which OpenSTA reports by the thousand
@@ -152,6 +214,45 @@ if {$kind ne "model"} {
 read_sdc $::env(READBACK_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
+
+# clock insertion, for the comparison with the model's clock tree paths
+# The model's file is read as text. On the partition views the timer's latency report gives the least
+# minimum and the greatest maximum latency of each clock over rise and fall, with the partition views' own
+# clock tree paths counted in, as OpenSTA's model writer asks for them in its source.
+if {$kind eq "model"} {
+  set file [open $output/insertion_model_$corner.txt w]
+  foreach clock {clk ring_clk} {
+    set figures [model_insertion [lindex $::env(READBACK_LIBS) 0] $clock]
+    if {$figures ne ""} {
+      puts $file [concat $clock [lmap value $figures {format %.1f $value}]]
+    }
+  }
+  close $file
+}
+if {$kind eq "partition"} {
+  set file [open $output/insertion_partition_$corner.txt w]
+  foreach clock {clk ring_clk} {
+    set least {}
+    set greatest {}
+    sta::redirect_string_begin
+    report_clock_latency -include_internal_latency -clock $clock
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> low high]} {
+        if {$least eq "" || $low < $least} {
+          set least $low
+        }
+        if {$greatest eq "" || $high > $greatest} {
+          set greatest $high
+        }
+      }
+    }
+    if {$least ne ""} {
+      puts $file [list $clock [format %.1f $least] [format %.1f $greatest]]
+    }
+  }
+  close $file
+}
 
 # worst setup and hold slack through each port
 # The partition-view session also notes whether a port's paths end or start in a partition.

@@ -138,8 +138,9 @@ the planned total.
   check does not see it.
 - `make views` builds the integration views of `ccu_top` from the routed
   databases, and `make views-readback` reads each back and compares it.
-  Built from top run 15 with bank run 12, every view reads back within its
-  tolerance (`doc/integration.rst`).
+  Built from top run 16 with bank run 12, every view reads back within its
+  tolerance except the models' clock insertion of `clk` (under Open;
+  `doc/integration.rst`).
 - `ccu_top` gives SIGNOFF PASS on top run 16 (setup +20.4 ps at SS, hold
   +5.0 ps at FF), as it did on top run 15: the ECO repairs on the extracted parasitics with every
   changed net estimated again, in rounds, times hold from the partitions
@@ -227,11 +228,19 @@ the planned total.
   dominate. The ECO round is started by hold and slew misses that appear
   only on the extracted layout, and its detailed route sweeps the whole
   top.
-- The views' readback passes on top run 15, but the partition scan inputs
-  stay close to their 50 ps tolerance (setup 48.7 ps apart at SS), because
-  the partition's Liberty view holds its check arcs as single values at an
-  ideal input slew. On top run 13 their hold was 50.8 ps apart and failed.
-  Release 1.0 is not made, because no `make signoff` run from a clean
+- The views' readback fails on top run 16 on one comparison, added with
+  it: the timing models' clock tree paths of `clk` against the latency
+  that OpenSTA gives on the partition views. The model's least insertion
+  is 65 to 110 ps below the timer's at every corner, and its greatest 180
+  ps below at TT and 144 ps below at FF (it agrees at SS). For `ring_clk`
+  both agree within 0.1 ps. The cause in the model writer was not found,
+  and `doc/integration.rst` tells the integrator to balance the chip's
+  clock tree on the timer's figures, which it gives. The partition scan
+  inputs stay close to their 50 ps tolerance (setup 48.1 ps apart at SS),
+  because the partition's Liberty view holds its check arcs as single
+  values at an ideal input slew. On top run 13 their hold was 50.8 ps
+  apart and failed.
+- Release 1.0 is not made, because no `make signoff` run from a clean
   checkout has given its figures.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
