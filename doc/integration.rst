@@ -215,8 +215,12 @@ FF      214.0 to 234.1               279.4 to 378.1               76.2 to 92.7, 
 For ``ring_clk`` the models agree with the timer within 0.1 ps. For
 ``clk`` they do not: the model's least insertion is 65 to 110 ps below
 the timer's at every corner, and at TT and FF its greatest insertion is
-144 to 180 ps below. Why the model writer gives these figures for ``clk``
-was not found. ``make views-readback`` fails on this comparison (tolerance
+144 to 180 ps below. The least insertion falls short by exactly the
+partition view's own minimum clock tree path at each corner (109.8, 81.5
+and 65.4 ps), so on paths that end at a partition's clock pin the model
+writer leaves out the partition's internal clock latency. The shortfall
+of the greatest insertion at TT and FF is not explained by that alone,
+and its cause was not found. ``make views-readback`` fails on this comparison (tolerance
 2 ps), and the chip's clock tree must be balanced on the timer's figures,
 not on the models' clock tree paths.
 

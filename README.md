@@ -233,8 +233,11 @@ the planned total.
   that OpenSTA gives on the partition views. The model's least insertion
   is 65 to 110 ps below the timer's at every corner, and its greatest 180
   ps below at TT and 144 ps below at FF (it agrees at SS). For `ring_clk`
-  both agree within 0.1 ps. The cause in the model writer was not found,
-  and `doc/integration.rst` tells the integrator to balance the chip's
+  both agree within 0.1 ps. The least insertion falls short by exactly
+  the partition view's own minimum clock tree path at each corner, so the
+  model writer leaves out the partition's internal clock latency there;
+  the shortfall of the greatest at TT and FF is not explained, and
+  `doc/integration.rst` tells the integrator to balance the chip's
   clock tree on the timer's figures, which it gives. The partition scan
   inputs stay close to their 50 ps tolerance (setup 48.1 ps apart at SS),
   because the partition's Liberty view holds its check arcs as single
