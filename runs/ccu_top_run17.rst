@@ -112,3 +112,42 @@ a long wire (record ``ccu_top_run16.rst``). The global route stage now
   at most three times (twice before). On top run 16 each legalization and
   new global route took 5 to 11 ps back at FF, and the detailed route 5 ps
   more.
+
+Views of top run 16
+-------------------
+
+``make views`` and ``make views-readback`` ran on top run 16 with bank
+run 12 after its sign-off run, and every comparison passed, the nearest
+to its tolerance being the setup at the partition scan inputs at SS
+(48.1 ps apart against 50 ps). The readback then gained a comparison of
+the timing models' clock insertion, the least minimum and the greatest
+maximum clock tree path of each clock, with the latency that OpenSTA
+reports on the partition views with the partitions' own clock tree paths
+counted in (tolerance 2 ps). On top run 16 it fails for ``clk``::
+
+    readback view=timing item=SS.insertion.clk.min reference="443.5 ps" view_value="333.7 ps, off by 109.8 ps, tolerance 2.0 ps" result=fail
+    readback view=timing item=SS.insertion.clk.max reference="635.3 ps" view_value="635.3 ps, off by 0.0 ps, tolerance 2.0 ps" result=pass
+    readback view=timing item=TT.insertion.clk.min reference="339.0 ps" view_value="257.5 ps, off by 81.5 ps, tolerance 2.0 ps" result=fail
+    readback view=timing item=TT.insertion.clk.max reference="464.1 ps" view_value="283.7 ps, off by 180.4 ps, tolerance 2.0 ps" result=fail
+    readback view=timing item=FF.insertion.clk.min reference="279.4 ps" view_value="214.0 ps, off by 65.4 ps, tolerance 2.0 ps" result=fail
+    readback view=timing item=FF.insertion.clk.max reference="378.1 ps" view_value="234.1 ps, off by 144.0 ps, tolerance 2.0 ps" result=fail
+
+and passes for ``ring_clk`` (0.1 ps at most). The least insertion of
+``clk`` falls short by exactly the partition view's own minimum clock tree
+path at each corner (109.8, 81.5 and 65.4 ps), so the model writer leaves
+out the partition's internal clock latency where the least latency ends
+at a partition's clock pin. The shortfall of the greatest insertion at TT
+and FF is not explained by that alone. Top run 15's TT model had given
+241.4 to 458.9 ps, against 234.8 to 481.8 ps from the timer on the
+database without the partitions' internal latency (a probe of that run,
+not the readback).
+
+A fix was tried and not kept: the model's clock tree paths written again
+from ``report_clock_latency -include_internal_latency`` in the session
+that writes the model, which reads the routed database. That session gave
+426.8 to 667.1 ps at SS and 326.2 to 486.3 ps at TT, 13 to 32 ps away from
+the readback's figures on the written netlist (443.5 to 635.3 ps and 339.0
+to 464.1 ps), while the port slacks of the two agree within 1 ps. Why the
+two sessions give different clock latencies was not found, so the
+readback would still have failed, and the integration notes give the
+readback's figures for the chip's clock tree to be balanced on.
