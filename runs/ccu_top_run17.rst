@@ -113,6 +113,68 @@ a long wire (record ``ccu_top_run16.rst``). The global route stage now
   new global route took 5 to 11 ps back at FF, and the detailed route 5 ps
   more.
 
+Top runs 17 and 18: the global route stage
+------------------------------------------
+
+Top run 17 took top run 16's clock tree database through the global route
+stage of commit 5dca8e0, on bank run 12's views, beside top run 16's
+own checks and views. The repair by slew with its 20% margin found 151 violations
+and put 497 buffers in 252 nets (top run 16: 50, and 414 in 216 nets).
+Each hold pass was followed by a global route of the whole top from
+scratch, and hold at FF did not converge::
+
+    repaired_global_route fast: WNS 274.3 ps, TNS 0.0 ps, hold -2.7 ps, clock slew 49.4 ps
+    [INFO RSZ-0046] Found 2722 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 371 hold buffers.
+    hold_repair_1 slow: WNS 6.9 ps, TNS 0.0 ps, hold 17.9 ps, clock slew 59.1 ps
+    hold_repair_1 fast: WNS 278.3 ps, TNS 0.0 ps, hold 1.5 ps, clock slew 49.6 ps
+    hold_repair_2 fast: WNS 271.9 ps, TNS 0.0 ps, hold 1.3 ps, clock slew 49.2 ps
+    hold_repair_3 slow: WNS 7.4 ps, TNS 0.0 ps, hold 19.3 ps, clock slew 60.0 ps
+    hold_repair_3 fast: WNS 278.4 ps, TNS 0.0 ps, hold -3.4 ps, clock slew 49.0 ps
+
+Every pass brought hold back to its 12 ps margin, and every new global
+route took it back to near zero, since each pass routed every net again,
+the clock nets too: the clock slew at SS moved between 55.7 and 60.0 ps
+from one pass to the next, with no change to the tree. Hold at FF would
+have started an ECO round, and so would the clock slew of 60.0 ps. Top run
+17 was stopped in its first detailed-route pass, and its global route is
+the cause that the next change removes.
+
+The hold passes now route again only the nets that they change
+(``global_route -start_incremental`` before the repair and
+``-end_incremental`` after the legalization), with a margin of 10 ps
+(commit b6d0b23). The incremental router had stopped on GRT-0229 in top
+run 8 after the whole repair, and the first global route after the repair
+stays a route from scratch. Top run 18 took top run 16's clock tree
+database through this stage in 37 minutes on 4 threads::
+
+    repaired_global_route slow: WNS 4.5 ps, TNS 0.0 ps, hold 14.8 ps, clock slew 55.7 ps
+    repaired_global_route fast: WNS 274.3 ps, TNS 0.0 ps, hold -2.7 ps, clock slew 49.4 ps
+    [INFO RSZ-0046] Found 1780 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    hold_repair_1 slow: WNS 6.2 ps, TNS 0.0 ps, hold 23.8 ps, clock slew 55.7 ps
+    hold_repair_1 fast: WNS 274.3 ps, TNS 0.0 ps, hold 6.2 ps, clock slew 49.4 ps
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    hold_repair_2 slow: WNS 6.2 ps, TNS 0.0 ps, hold 25.7 ps, clock slew 55.7 ps
+    hold_repair_2 fast: WNS 274.3 ps, TNS 0.0 ps, hold 10.0 ps, clock slew 49.4 ps
+
+Two passes of 11 and 7 hold buffers took hold at FF from -2.7 ps to +10.0
+ps, and the clock slew kept its figure. The stage ended with no overflow
+and an empty electrical report.
+
+==========================================  ==============  ==============  ==============
+Global route stage, end                     Top run 16      Top run 17      Top run 18
+==========================================  ==============  ==============  ==============
+hold passes                                 2, from         3, from         2, incremental
+                                            scratch         scratch
+hold at FF                                  +2.9 ps         -3.4 ps         +10.0 ps
+hold at SS                                  +18.2 ps        +19.3 ps        +25.7 ps
+setup at SS                                 +14.0 ps        +7.4 ps         +6.2 ps
+clock slew at SS                            53.7 ps         60.0 ps         55.7 ps
+stage wall time                             2,368 s         3,285 s         2,218 s
+==========================================  ==============  ==============  ==============
+
 Views of top run 16
 -------------------
 
