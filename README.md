@@ -201,8 +201,12 @@ the planned total.
   On top run 16 the first extraction started one: hold at FF missed by 2.2
   ps on a partition scan input, and seven pins of two functional nets read
   over the slew limit. The global route stage now repairs slew 20% inside
-  the limit and keeps 8 ps of hold at both corners (commit 5dca8e0), and
-  no top has been routed with it yet.
+  the limit and repairs hold until both corners keep 8 ps, routing again
+  only the nets that each hold pass changes (commits 5dca8e0, b6d0b23).
+  Top run 18, built with both from top run 16's clock tree, ended that
+  stage with hold +10.0 ps at FF and the clock slew unchanged at 55.7 ps
+  at SS, where top run 17, which routed the whole top again after each
+  pass, ended at -3.4 ps and 60.0 ps (record `runs/ccu_top_run17.rst`).
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
