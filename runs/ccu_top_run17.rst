@@ -175,6 +175,44 @@ clock slew at SS                            53.7 ps         60.0 ps         55.7
 stage wall time                             2,368 s         3,285 s         2,218 s
 ==========================================  ==============  ==============  ==============
 
+Top run 18: the detailed route and the first extraction
+-------------------------------------------------------
+
+Top run 18's detailed route converged in seven passes and 2 h 9 min on 14
+threads (16,992, 2,277, 1,352, 27, 3, 3 and 0 violations), with the
+project's CI run, at the lowest priority, beside its first pass. Top run
+16's took 2 h 31 min. The first extraction of the ECO then read::
+
+    eco_1 slow: WNS 1.1 ps, TNS 0.0 ps, hold 8.7 ps, clock slew 54.0 ps
+    eco_1 fast: WNS 287.7 ps, TNS 0.0 ps, hold -6.3 ps, clock slew 45.5 ps
+    eco_1 typical: hold -0.4 ps
+    eco round 1: 70 new or changed cells, 140 nets routed again
+
+Hold fell by 16 to 17 ps from the global routes at both corners (+25.7 to
++8.7 ps at SS, +10.0 to -6.3 ps at FF), against 5 ps at FF on top run 16.
+A probe of the routed database with the extraction's SPEF
+(``report_checks -path_delay min`` at SS and FF, the partitions' views
+derated as in the stage) gives the worst endpoints::
+
+    slow: u_front.u_ingress.skid_event[59]$_DFFE_PP_/D   8.7 ps
+          u_front.u_ingress.skid_event[92]$_DFFE_PP_/D  11.4 ps
+          u_front.u_ingress.skid_event[82]$_DFFE_PP_/D  16.9 ps
+    fast: u_front.u_ingress.skid_event[59]$_DFFE_PP_/D  -6.3 ps
+          u_front.u_ingress.skid_event[82]$_DFFE_PP_/D  -4.8 ps
+          u_front.u_ingress.skid_event[92]$_DFFE_PP_/D  -3.5 ps
+          u_bank_7/scan_in[0]                           -1.0 ps
+
+The misses lie on one class of path: the ingress skid buffer's registers,
+loaded from the ``s_axis_tdata`` ports, whose clock arrives late against
+the port budgets' reference register (record ``ccu_top_eco.rst``). The
+same endpoint is the worst at both corners, so the fall is systematic
+there: the detailed routes of these input nets are faster than their
+global routes estimated, and no global-route margin of the size used
+covers them. Their global routes were not compared net by net. The ECO
+round that followed (56 hold buffers, 14 repair buffers) is the one that
+the change to the stage was meant to avoid, so top run 18 does not
+shorten ``make signoff``.
+
 Views of top run 16
 -------------------
 

@@ -206,7 +206,12 @@ the planned total.
   Top run 18, built with both from top run 16's clock tree, ended that
   stage with hold +10.0 ps at FF and the clock slew unchanged at 55.7 ps
   at SS, where top run 17, which routed the whole top again after each
-  pass, ended at -3.4 ps and 60.0 ps (record `runs/ccu_top_run17.rst`).
+  pass, ended at -3.4 ps and 60.0 ps. Top run 18's first extraction still
+  missed hold, by 6.3 ps at FF and 0.4 ps at TT, and started an ECO round:
+  hold fell by 16 to 17 ps at both corners on the ingress skid buffer's
+  registers, whose input nets the detailed route made faster than their
+  global routes (record `runs/ccu_top_run17.rst`). That class of path is
+  the next cause to remove.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
@@ -222,16 +227,17 @@ the planned total.
 - The IR figures rest on the SRAMs' stated 3 mW (estimates).
 - `make signoff` has not run from end to end in one call, and with the
   present flow it would take about seven hours, against the six that it
-  must fit in. Timed stage by stage on bank run 14 and top run 16 (record
-  `runs/ccu_top_run16.rst`): the partition 42 min now that it routes on 14
-  threads (its route stage 35 min, from 67 min on 4 threads), the top's
-  synthesis to scan 6 min, placement 19 min, clock tree 26 min, global
-  route with its hold repairs 39 min, detailed route 2 h 31 min, one ECO
-  round 1 h 22 min with both extractions, finish and GDS 4 min, and the
-  top's sign-off about an hour. The top's detailed route and the ECO round
-  dominate. The ECO round is started by hold and slew misses that appear
-  only on the extracted layout, and its detailed route sweeps the whole
-  top.
+  must fit in. Timed stage by stage on bank run 14 and top runs 16 and 18
+  (records `runs/ccu_top_run16.rst`, `runs/ccu_top_run17.rst`): the
+  partition 42 min on 14 route threads, the top's synthesis to scan 6 min,
+  placement 19 min, clock tree 26 min, global route with its hold passes
+  37 to 39 min, detailed route 2 h 9 min to 2 h 31 min, one ECO round 1 h
+  22 min with both extractions, finish and GDS 4 min, and the top's
+  sign-off 62 minutes, most of it the kit's DRC deck. Without the ECO round
+  the sum is about 5 h 50 min. The ECO round is started by hold misses that
+  appear only on the extracted layout, and its detailed route sweeps the
+  whole top. The IR checks now start once the top's sign-off run has
+  judged power, beside the rest of that run (commit 32a6b47).
 - The views' readback fails on top run 16 on one comparison, added with
   it: the timing models' clock tree paths of `clk` against the latency
   that OpenSTA gives on the partition views. The model's least insertion
