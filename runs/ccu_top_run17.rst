@@ -203,12 +203,24 @@ derated as in the stage) gives the worst endpoints::
           u_bank_7/scan_in[0]                           -1.0 ps
 
 The misses lie on one class of path: the ingress skid buffer's registers,
-loaded from the ``s_axis_tdata`` ports, whose clock arrives late against
-the port budgets' reference register (record ``ccu_top_eco.rst``). The
-same endpoint is the worst at both corners, so the fall is systematic
-there: the detailed routes of these input nets are faster than their
-global routes estimated, and no global-route margin of the size used
-covers them. Their global routes were not compared net by net. The ECO
+loaded from the ``s_axis_tdata`` ports. The same endpoint is the worst at
+both corners, so the fall is systematic there. The worst path at FF::
+
+    302.5   u_collector.u_queue_1.g_entry[2].value[131]$_DFF_P_/CLK   (the port budgets' reference register)
+    304.2 v s_axis_tdata[63] (in)
+    320.7 v input5197/Y (BUFx2_ASAP7_75t_L)
+    354.8 v _48893_/Y (AO21x1_ASAP7_75t_SL)
+    355.0   data arrival time
+    346.1 ^ u_front.u_ingress.skid_event[59]$_DFFE_PP_/CLK, behind clkbuf_leaf_69_clk_regs
+    361.3   data required time (10.0 ps uncertainty, 5.2 ps hold time)
+     -6.3   slack (VIOLATED)
+
+The input delay counts from the clock of a register in the collector's
+queue, behind its entry's clock gate, and the skid register is clocked 44
+ps after it, so the hold of these paths rests on the difference between
+two branches of the tree as much as on the 50 ps of data path. Whether
+the fall came from the clock branches or from the input nets was not
+measured: the global route's figures for this path were not kept. The ECO
 round that followed (56 hold buffers, 14 repair buffers) is the one that
 the change to the stage was meant to avoid, so top run 18 does not
 shorten ``make signoff``.

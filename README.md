@@ -209,9 +209,10 @@ the planned total.
   pass, ended at -3.4 ps and 60.0 ps. Top run 18's first extraction still
   missed hold, by 6.3 ps at FF and 0.4 ps at TT, and started an ECO round:
   hold fell by 16 to 17 ps at both corners on the ingress skid buffer's
-  registers, whose input nets the detailed route made faster than their
-  global routes (record `runs/ccu_top_run17.rst`). That class of path is
-  the next cause to remove.
+  registers, whose input budget counts from a collector register's gated
+  clock, 44 ps before the skid register's at FF (record
+  `runs/ccu_top_run17.rst`). Whether the clock branches or the input nets
+  moved was not measured. That class of path is the next cause to remove.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
