@@ -218,9 +218,31 @@ both corners, so the fall is systematic there. The worst path at FF::
 The input delay counts from the clock of a register in the collector's
 queue, behind its entry's clock gate, and the skid register is clocked 44
 ps after it, so the hold of these paths rests on the difference between
-two branches of the tree as much as on the 50 ps of data path. Whether
-the fall came from the clock branches or from the input nets was not
-measured: the global route's figures for this path were not kept. The ECO
+two branches of the tree as much as on the 50 ps of data path.
+
+A second probe timed the same path on top run 18's global route database
+(``7_1_grt.odb``), with the parasitics estimated from the global routes
+stored in it (``estimate_parasitics -global_routing``), and read +10.6 ps
+at FF, as the stage had. Side by side at FF:
+
+=====================================================  ==============  ==============
+Point of the path                                      Global routes   Extracted
+=====================================================  ==============  ==============
+reference register's clock pin (launch of the budget)  327.1 ps        302.5 ps
+data path, port to the skid register                   52.5 ps (rise)  52.5 ps (fall)
+skid register's clock pin (capture)                    363.7 ps        346.1 ps
+library hold time                                      -4.7 ps (rise)  +5.2 ps (fall)
+slack                                                  +10.6 ps        -6.3 ps
+=====================================================  ==============  ==============
+
+The data path kept its delay. Both clock branches came out earlier once
+extracted, the gated branch to the reference register by 24.6 ps and the
+skid register's by 17.6 ps, so the skew between them took 7.0 ps of the
+slack. The rest comes from the falling data edge, whose hold time is 9.9
+ps greater than the rising edge's, and which the global routes did not
+show as the worst. The estimate of the clock nets on the global routes is
+therefore too slow, and unevenly so between a gated branch and a plain
+one. Only this one path was compared. The ECO
 round that followed (56 hold buffers, 14 repair buffers) is the one that
 the change to the stage was meant to avoid, so top run 18 does not
 shorten ``make signoff``.

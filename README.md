@@ -210,9 +210,11 @@ the planned total.
   missed hold, by 6.3 ps at FF and 0.4 ps at TT, and started an ECO round:
   hold fell by 16 to 17 ps at both corners on the ingress skid buffer's
   registers, whose input budget counts from a collector register's gated
-  clock, 44 ps before the skid register's at FF (record
-  `runs/ccu_top_run17.rst`). Whether the clock branches or the input nets
-  moved was not measured. That class of path is the next cause to remove.
+  clock, 44 ps before the skid register's at FF. On the worst path the
+  data delay held, but both clock branches came out earlier once
+  extracted than on the global routes, the gated one by 24.6 ps and the
+  skid register's by 17.6 ps (record `runs/ccu_top_run17.rst`). The
+  global-route estimate of the clock nets is the next cause to remove.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
