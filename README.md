@@ -34,9 +34,12 @@ commit 0a63e69 with the partition routed on 14 threads.
 
 `ccu_top` gives SIGNOFF PASS on top run 16 (record
 `runs/ccu_top_run17.rst`), 29 checks passed in a whole run of 62 minutes
-on 8 cores beside the own checks. Top run 16 is the top built from
+on 8 cores beside the own checks, with the sign-off configuration of
+commit 95fe66d. Top run 16 is the top built from
 synthesis at commit 59e2abf on bank run 12's views, in one `make` call of
 5 h 27 min to GDS with one ECO round (record `runs/ccu_top_run16.rst`).
+The global route stage on main has changed since (commits 5dca8e0 and
+b6d0b23), so main would not build top run 16 again.
 Setup and hold are met in every mode at every corner (+20.4 ps setup at
 SS, hold +21.9 ps at SS, +12.0 ps at TT and +5.0 ps at FF), and the clock
 slew at every tree pin is at most 54.2 ps at SS (own check). The slew
