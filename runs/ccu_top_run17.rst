@@ -242,7 +242,30 @@ slack. The rest comes from the falling data edge, whose hold time is 9.9
 ps greater than the rising edge's, and which the global routes did not
 show as the worst. The estimate of the clock nets on the global routes is
 therefore too slow, and unevenly so between a gated branch and a plain
-one. Only this one path was compared. The ECO
+one.
+
+A third probe took the clock arrival at each of the 11,277 clock pins of
+``clk`` (registers and partition clock pins) in the same two ways, the
+least arrival (FF) and the greatest (SS), and compared them pin by pin:
+
+==================================  ==================================  ==================================
+Extracted less global routes        least arrival (FF)                  greatest arrival (SS)
+==================================  ==================================  ==================================
+mean, standard deviation            -21.6 ps, 3.3 ps                    -42.5 ps, 4.8 ps
+range over the pins                 -29.1 to -13.3 ps                   -54.0 to -27.9 ps
+by block, mean at FF                ``u_column_2`` -26.6 ps,            --
+                                    ``u_collector`` -24.3 ps,
+                                    ``u_front`` -19.1 ps, partition
+                                    clock pins -15.8 ps
+==================================  ==================================  ==================================
+
+Every clock pin arrives earlier once extracted, by 13 to 29 ps at FF, so
+the global-route parasitics of the clock nets are too slow throughout
+the tree, and the spread of that error between branches (16 ps at FF)
+moves the hold of every path between two branches. The probes were run
+by hand; ``flow/ccu_top/trials/hold_paths.tcl`` gathers the reports of
+the first two into one script, and ``flow/ccu_top/trials/clock_arrival.tcl``
+is the third. The ECO
 round that followed (56 hold buffers, 14 repair buffers) is the one that
 the change to the stage was meant to avoid, so top run 18 does not
 shorten ``make signoff``.

@@ -216,8 +216,10 @@ the planned total.
   clock, 44 ps before the skid register's at FF. On the worst path the
   data delay held, but both clock branches came out earlier once
   extracted than on the global routes, the gated one by 24.6 ps and the
-  skid register's by 17.6 ps (record `runs/ccu_top_run17.rst`). The
-  global-route estimate of the clock nets is the next cause to remove.
+  skid register's by 17.6 ps. Over the whole tree every clock pin
+  arrives 13 to 29 ps earlier at FF once extracted than on the global
+  routes (record `runs/ccu_top_run17.rst`). The global-route estimate of
+  the clock nets is the next cause to remove.
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
