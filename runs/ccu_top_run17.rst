@@ -270,6 +270,22 @@ round that followed (56 hold buffers, 14 repair buffers) is the one that
 the change to the stage was meant to avoid, so top run 18 does not
 shorten ``make signoff``.
 
+Top run 18: the ECO round and its end
+-------------------------------------
+
+The ECO round put in 56 hold buffers and 14 repair buffers and routed 140
+nets again, in four passes (368, 9, 9 and 0 violations). The second
+extraction closed the stage::
+
+    eco_2 slow: WNS 1.1 ps, TNS 0.0 ps, hold 24.6 ps, clock slew 54.0 ps
+    eco_2 fast: WNS 287.6 ps, TNS 0.0 ps, hold 5.0 ps, clock slew 45.5 ps
+    eco_2 typical: hold 12.8 ps
+    eco: ended after 1 rounds of repair
+
+No pin read over the slew or capacitance limit. The route stage took
+12,539 s (3 h 29 min; top run 16: 3 h 54 min), and the finish and GDS
+205 s. Setup at SS keeps only 1.1 ps, against 20.4 ps on top run 16.
+
 Views of top run 16
 -------------------
 
