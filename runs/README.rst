@@ -52,7 +52,7 @@ top 15   GDS, two ECO rounds, whole sign-off run (PASS)    0.014   0.000   0.005
 bank 14  GDS on 14 route threads, same as bank run 12      0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_run16.rst`_
 top 16   GDS, one ECO round, whole sign-off run (PASS)     0.020   0.000   0.005   0         0    8,331, die 431.9 x 230.6       `ccu_top_run17.rst`_
 top 17   global route from top run 16's tree; stopped      0.007   0.000   -0.003  0         --   die 431.9 x 230.6              `ccu_top_run17.rst`_
-top 18   GDS, one ECO round (flow's own figures)           0.001   0.000   0.005   0         0    die 431.9 x 230.6              `ccu_top_run17.rst`_
+top 18   GDS, one ECO round, whole sign-off run (PASS)     0.001   0.000   0.005   0         0    8,369, die 431.9 x 230.6       `ccu_top_run17.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 12 and top run 15 are the current state. Bank run 14 and top

@@ -286,6 +286,18 @@ No pin read over the slew or capacitance limit. The route stage took
 12,539 s (3 h 29 min; top run 16: 3 h 54 min), and the finish and GDS
 205 s. Setup at SS keeps only 1.1 ps, against 20.4 ps on top run 16.
 
+``signoff run signoff/ccu_top.toml -j 10`` on top run 18 gave SIGNOFF
+PASS, 29 checks in 57 minutes, with setup +1.1 ps at SS and hold +5.0 ps
+at FF. Its ``record`` figures were not kept in ``runs/signoff.csv``, which
+holds top run 16's. The own checks on top run 18 all passed beside it:
+clock slew 54.0 ps at SS, flat timing setup 0.0 ps at SS in ``eight_bank``
+(at ``u_front.u_ingress.port_event[4]``) and hold +0.8 ps at FF, the scan
+flush, both reset simulations, the clamp simulation, level metrics
+(18.90% SLVT with the partitions) and the UPF read. The IR checks and the
+views were not run on it. Main's flow builds top run 18 from top run 16's
+clock tree, so top run 18 is the signed-off top that main's global route
+stage gives; its setup margin is nil in flat timing.
+
 Views of top run 16
 -------------------
 

@@ -53,6 +53,12 @@ run 16.
 The own checks on top run 16 pass, flat timing with the partitions
 included (hold +0.8 ps at FF, at a scan input inside `u_bank_4`).
 
+Top run 18, built by main's flow from top run 16's clock tree, also gives
+SIGNOFF PASS (29 checks, setup +1.1 ps at SS, hold +5.0 ps at FF), and
+its own checks other than IR pass, flat timing with no setup margin
+(0.0 ps at SS). The figures below stay top run 16's (record
+`runs/ccu_top_run17.rst`).
+
 Figures below are sign-off's unless named otherwise.
 
 The RTL was frozen at commit 134538a and changed once after the freeze, in
