@@ -103,7 +103,7 @@ route-grt-top: cts-top
 # changes made in the session that routed the design. The routed database is saved before the ECO.
 route-top: route-grt-top
 	$(STAGE) $(TOP)/7_2_eco.odb $(TOP)/7_1_grt.odb $(TOP_SDC) $(TOP_VIEWS)/ccu_bank_TT.lib $(TOP_CORNER_TCL) \
-	  flow/ccu_top/clock_split.tcl flow/common/extract.tcl flow/ccu_top/detail.tcl flow/ccu_top/eco.tcl -- \
+	  flow/ccu_top/clock_split.tcl flow/common/extract.tcl flow/ccu_top/detail.tcl flow/ccu_top/eco.tcl flow/ccu_top/vt_swap.tcl -- \
 	  env $(TOP_ENV) TOP_START=$(TOP)/7_1_grt.odb TOP_SDC=$(TOP_SDC) TOP_ROUTED=$(TOP)/7_route.odb \
 	  TOP_RESULT=$(TOP)/7_2_eco.odb \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_route.log flow/ccu_top/detail.tcl

@@ -1,5 +1,6 @@
 # ECO on the routed top, sourced by the route stage in the router's own session
 
+source flow/ccu_top/vt_swap.tcl
 derate_partition_views 3
 
 # A saved database is extracted in a session of its own, because extraction orders every routed net's
@@ -11,6 +12,10 @@ proc extract_and_report {stage database} {
   foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
   }
+  return [report_eco $stage]
+}
+
+proc report_eco {stage} {
   set figures [report_corners $stage]
   set typical [sta::find_scene typical]
   set typical_hold [sta::time_sta_ui [sta::worst_slack_scene $typical min]]
@@ -21,6 +26,17 @@ proc extract_and_report {stage database} {
   dict set figures electrical [string length [string trim [read $channel]]]
   close $channel
   return $figures
+}
+
+proc eco_misses {figures} {
+  set misses [expr {[dict get $figures electrical] > 0}]
+  foreach corner {slow typical fast} {
+    lassign [dict get $figures $corner] wns tns hold slew
+    if {$wns < 0 || $hold < 0} {
+      set misses 1
+    }
+  }
+  return $misses
 }
 
 # the pins on each net, by instance and pin name
@@ -163,16 +179,29 @@ for {set round 1} {$round <= $last_round} {incr round} {
     estimate_parasitics -placement
   }
   set figures [extract_and_report eco_$round $database]
-  set misses [expr {[dict get $figures electrical] > 0}]
+  set misses [eco_misses $figures]
   set clock_misses 0
-  foreach corner {slow typical fast} {
-    lassign [dict get $figures $corner] wns tns hold slew
-    if {$wns < 0 || $hold < 0} {
-      set misses 1
-    }
-    if {$corner ne "typical" && $slew > 59.0} {
+  foreach corner {slow fast} {
+    if {[lindex [dict get $figures $corner] 3] > 59.0} {
       set clock_misses 1
     }
+  }
+
+  # Misses of hold and slew are first repaired by threshold-voltage swaps, which route nothing. In top
+  # run 18 the first extraction missed hold at 56 endpoints by up to 6.3 ps at FF and slew at one x1
+  # gate, and the round of buffers and routing that followed took 80 minutes. Hold is swapped to 2 ps,
+  # since the routes and so the extraction stay as they are.
+  if {$misses} {
+    set test_enable [get_ports scan_enable]
+    unset_case_analysis $test_enable
+    foreach pass {1 2} {
+      report_check_types -max_slew -violators > [stage_report eco_${round}_swap_slew_$pass.rpt]
+      swap_for_slew [stage_report eco_${round}_swap_slew_$pass.rpt] 2.0
+    }
+    swap_for_hold 2.0 5.0
+    set_case_analysis 0 $test_enable
+    set figures [report_eco eco_${round}_swap]
+    set misses [eco_misses $figures]
   }
   if {$round == $last_round || !($misses || ($round == 1 && $clock_misses))} break
 

@@ -11,6 +11,9 @@ set ::clock_tree_built 1
 load_top_corners $::env(DB) $::env(TOP_SDC)
 derate_partition_views 2
 set_propagated_clock [all_clocks]
+if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} {
+  source $::env(LAYER_RC)
+}
 if {$::env(SPEF) ne ""} {
   foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
 } else {
