@@ -53,9 +53,16 @@ bank 14  GDS on 14 route threads, same as bank run 12      0.181   0.000   0.001
 top 16   GDS, one ECO round, whole sign-off run (PASS)     0.020   0.000   0.005   0         0    8,331, die 431.9 x 230.6       `ccu_top_run17.rst`_
 top 17   global route from top run 16's tree; stopped      0.007   0.000   -0.003  0         --   die 431.9 x 230.6              `ccu_top_run17.rst`_
 top 18   GDS, one ECO round, whole sign-off run (PASS)     0.001   0.000   0.005   0         0    8,369, die 431.9 x 230.6       `ccu_top_run17.rst`_
+top 19   top run 18 routed, ECO by swaps, sign-off (PASS)  0.001   0.000   0.002   0         0    8,360, die 431.9 x 230.6       `ccu_top_run19.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 12 and top run 15 are the current state. Bank run 14 and top
+Bank run 12 and top run 19 are the current state. Top run 19 is top run
+18's detailed route with the ECO that repairs by threshold-voltage swaps,
+and its row gives sign-off's figures (`ccu_top_run19.rst`_). Top runs 17
+and 18 took top run 16's clock tree through the changed global route
+stage, and top run 18 was signed off after one ECO round
+(`ccu_top_run17.rst`_). Before them, bank run 12 and top run 15 were the
+current state, and top run 16 was signed off. Bank run 14 and top
 run 16 time the flow for one ``make signoff`` run (`ccu_top_run16.rst`_).
 Bank run 14 is bank run 12 built again on 14 route threads, identical in
 DEF, netlist and SPEF. Top run 16 was built from synthesis with test
@@ -154,3 +161,4 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_run15.rst: ccu_top_run15.rst
 .. _ccu_top_run16.rst: ccu_top_run16.rst
 .. _ccu_top_run17.rst: ccu_top_run17.rst
+.. _ccu_top_run19.rst: ccu_top_run19.rst

@@ -56,8 +56,19 @@ included (hold +0.8 ps at FF, at a scan input inside `u_bank_4`).
 Top run 18, built by main's flow from top run 16's clock tree, also gives
 SIGNOFF PASS (29 checks, setup +1.1 ps at SS, hold +5.0 ps at FF), and
 its own checks other than IR pass, flat timing with no setup margin
-(0.0 ps at SS). The figures below stay top run 16's (record
-`runs/ccu_top_run17.rst`).
+(0.0 ps at SS). Its first extraction missed hold by 6.3 ps at FF and
+started an ECO round of buffers and routing that took 80 minutes.
+
+Top run 19 is top run 18's detailed route with the ECO of commit 30d0b8a,
+which repairs the first extraction's misses of hold and slew by
+threshold-voltage swaps before it routes anything. Twelve swaps cleared
+every miss, and no net was routed again (record `runs/ccu_top_run19.rst`).
+It gives SIGNOFF PASS (29 checks; setup +1.1 ps at SS, hold +24.3 ps at
+SS, +12.3 ps at TT and +1.7 ps at FF; worst slew pin 317.9 ps at SS), and
+every own check passes on it, IR included. A `make signoff` from a clean
+checkout of commit 30d0b8a was started in the same session (see Open).
+
+The figures below stay top run 16's.
 
 Figures below are sign-off's unless named otherwise.
 
@@ -199,33 +210,20 @@ the planned total.
   ps at FF in the scan enable tree). On top run 16 no pin of the scan
   enable tree read over the limit on the first extraction, since the
   placement splits its nets above 40 loads.
-- Each ECO round of the top takes over an hour, because its detailed
-  route sweeps the whole top in its first two passes (31 and 33 minutes on
-  top run 16). A trial of the ECO in a session of its own, with the wires
-  of 40 nets removed and every other net's guides cleared, assigned tracks
-  to those nets only, but its first pass still went over the whole top and
-  read 541 violations at 70% after 48 minutes, when it was stopped (record
-  `runs/ccu_top_run17.rst`; an earlier trial of this kind is in
-  `runs/ccu_top_run14.rst`). The ECO round has to be avoided at its causes.
-  On top run 16 the first extraction started one: hold at FF missed by 2.2
-  ps on a partition scan input, and seven pins of two functional nets read
-  over the slew limit. The global route stage now repairs slew 20% inside
-  the limit and repairs hold until both corners keep 8 ps, routing again
-  only the nets that each hold pass changes (commits 5dca8e0, b6d0b23).
-  Top run 18, built with both from top run 16's clock tree, ended that
-  stage with hold +10.0 ps at FF and the clock slew unchanged at 55.7 ps
-  at SS, where top run 17, which routed the whole top again after each
-  pass, ended at -3.4 ps and 60.0 ps. Top run 18's first extraction still
-  missed hold, by 6.3 ps at FF and 0.4 ps at TT, and started an ECO round:
-  hold fell by 16 to 17 ps at both corners on the ingress skid buffer's
-  registers, whose input budget counts from a collector register's gated
-  clock, 44 ps before the skid register's at FF. On the worst path the
-  data delay held, but both clock branches came out earlier once
-  extracted than on the global routes, the gated one by 24.6 ps and the
-  skid register's by 17.6 ps. Over the whole tree every clock pin
-  arrives 13 to 29 ps earlier at FF once extracted than on the global
-  routes (record `runs/ccu_top_run17.rst`). The global-route estimate of
-  the clock nets is the next cause to remove.
+- Each ECO round of buffers and routing takes over an hour, because its
+  detailed route sweeps the whole top in its first two passes (31 and 33
+  minutes on top run 16), and a trial of the ECO in a session of its own
+  was no faster (record `runs/ccu_top_run17.rst`). The ECO therefore
+  repairs hold and slew by threshold-voltage swaps first, which keep every
+  wire (commit 30d0b8a), and a round of buffers and routing follows only
+  for what the swaps leave. On top run 18's first extraction (hold -6.3
+  ps at FF at 56 endpoints, one pin over the slew limit) 12 swaps left
+  nothing (top run 19, record `runs/ccu_top_run19.rst`). A larger miss,
+  or a miss on a path whose cells are all at the slowest threshold
+  voltage, still starts a round. The global-route estimate of the clock
+  nets stays too slow by 13 to 29 ps at FF, and unevenly between
+  branches, and a fit of the layer capacitance to the extraction did not
+  change the spread (same record).
 - Hold at the partition outputs: `write_timing_model` gives one
   clock-to-output arc from the late path, so the views read hold at those
   outputs 5 to 15 ps better than flat timing (`runs/ccu_top_views_flat.rst`).
