@@ -198,31 +198,23 @@ insertion delay counted in. The arcs carry no derate and no clock
 uncertainty, so the chip's constraints must add the 5% early and late
 derates and the uncertainty (35 ps setup, 10 ps hold). The insertion delay is
 given as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock
-pins. The table gives the least of the minimum path's rise and fall and
-the greatest of the maximum path's, in the models built from top run 16
-with bank run 12, beside the latency that the timer gives on the same
-design (the top on its partitions' views, with the partitions' own clock
-tree paths counted in), as ``make views-readback`` reads both.
+pins. The model writer leaves the partitions' own clock latency out of the
+least insertion of ``clk``, and its greatest insertion at TT and FF fell
+144 to 180 ps short of the timer's (models of top run 16), so the flow
+writes both paths again from the timer's latency, on the top with its
+partitions' views and their own clock tree paths counted in, without
+derates. Rise and fall then carry the same figure, the least minimum and
+the greatest maximum. ``make views-readback`` compares them with the
+timer's latency on the written netlist and SPEF (tolerance 2 ps). In the
+models built from top run 19 with bank run 12 they agree to 0.1 ps:
 
-======  ===========================  ===========================  ===============================
-Corner  ``clk`` in the model (ps)    ``clk`` from the timer (ps)  ``ring_clk``, model and timer
-======  ===========================  ===========================  ===============================
-SS      333.7 to 635.3               443.5 to 635.3               121.5 to 150.5, the same
-TT      257.5 to 283.7               339.0 to 464.1               92.4 to 112.8 (92.5 least)
-FF      214.0 to 234.1               279.4 to 378.1               76.2 to 92.7, the same
-======  ===========================  ===========================  ===============================
-
-For ``ring_clk`` the models agree with the timer within 0.1 ps. For
-``clk`` they do not: the model's least insertion is 65 to 110 ps below
-the timer's at every corner, and at TT and FF its greatest insertion is
-144 to 180 ps below. The least insertion falls short by exactly the
-partition view's own minimum clock tree path at each corner (109.8, 81.5
-and 65.4 ps), so on paths that end at a partition's clock pin the model
-writer leaves out the partition's internal clock latency. The shortfall
-of the greatest insertion at TT and FF is not explained by that alone,
-and its cause was not found. ``make views-readback`` fails on this comparison (tolerance
-2 ps), and the chip's clock tree must be balanced on the timer's figures,
-not on the models' clock tree paths.
+======  ======================  =======================
+Corner  ``clk`` (ps)            ``ring_clk`` (ps)
+======  ======================  =======================
+SS      435.7 to 645.3          122.2 to 151.7
+TT      332.6 to 471.8          93.0 to 113.8
+FF      273.8 to 378.0          76.6 to 93.7
+======  ======================  =======================
 
 The port budgets of the specification count from the mean clock arrival
 at the slice's port registers, which is 525.6 ps for ``clk`` and 136.0 ps
@@ -536,8 +528,11 @@ run, the two together took 9 minutes. Every comparison of the table
 passed. The nearest to its tolerance is the setup at the partition scan
 inputs at SS, 48.1 ps apart against 50 ps (top run 15: 48.7 ps). On top
 run 13 the hold there was 50.8 ps apart and failed, so this tolerance is
-met only narrowly. The readback as a whole fails on the clock insertion
-of ``clk``, which it compares since top run 16 (above).
+met only narrowly. The readback as a whole failed there on the clock
+insertion of ``clk``, which it compares since top run 16 (above). On top
+run 19 with bank run 12, with the models' clock tree paths written again,
+every comparison passed (72 items), the clock insertion within 0.1 ps and
+the partition scan inputs' setup at SS 48.2 ps apart.
 
 ==========================================  ===============================  ==================  ==================  ==================
 Check                                       Tolerance                        SS                  TT                  FF

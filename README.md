@@ -158,9 +158,11 @@ the planned total.
   check does not see it.
 - `make views` builds the integration views of `ccu_top` from the routed
   databases, and `make views-readback` reads each back and compares it.
-  Built from top run 16 with bank run 12, every view reads back within its
-  tolerance except the models' clock insertion of `clk` (under Open;
-  `doc/integration.rst`).
+  The timing models' clock tree paths are written again from the timer's
+  latency, since the model writer left the partitions' own clock latency
+  out of them (`doc/integration.rst`). Built from
+  top run 19 with bank run 12, every view reads back within its tolerance
+  (72 comparisons, VIEWS READBACK PASS).
 - `ccu_top` gives SIGNOFF PASS on top run 16 (setup +20.4 ps at SS, hold
   +5.0 ps at FF), as it did on top run 15: the ECO repairs on the extracted parasitics with every
   changed net estimated again, in rounds, times hold from the partitions
@@ -250,21 +252,10 @@ the planned total.
   appear only on the extracted layout, and its detailed route sweeps the
   whole top. The IR checks now start once the top's sign-off run has
   judged power, beside the rest of that run (commit 32a6b47).
-- The views' readback fails on top run 16 on one comparison, added with
-  it: the timing models' clock tree paths of `clk` against the latency
-  that OpenSTA gives on the partition views. The model's least insertion
-  is 65 to 110 ps below the timer's at every corner, and its greatest 180
-  ps below at TT and 144 ps below at FF (it agrees at SS). For `ring_clk`
-  both agree within 0.1 ps. The least insertion falls short by exactly
-  the partition view's own minimum clock tree path at each corner, so the
-  model writer leaves out the partition's internal clock latency there;
-  the shortfall of the greatest at TT and FF is not explained, and
-  `doc/integration.rst` tells the integrator to balance the chip's
-  clock tree on the timer's figures, which it gives. The partition scan
-  inputs stay close to their 50 ps tolerance (setup 48.1 ps apart at SS),
-  because the partition's Liberty view holds its check arcs as single
-  values at an ideal input slew. On top run 13 their hold was 50.8 ps
-  apart and failed.
+- The partition scan inputs stay close to their 50 ps tolerance in the
+  views' readback (setup 48.2 ps apart at SS on top run 19), because the
+  partition's Liberty view holds its check arcs as single values at an
+  ideal input slew. On top run 13 their hold was 50.8 ps apart and failed.
 - Release 1.0 is not made, because no `make signoff` run from a clean
   checkout has given its figures.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
