@@ -151,3 +151,27 @@ The worst slew pin, on both runs, is the enable of a staging-buffer
 entry's clock gate (``u_front.u_entries.g_entry[2].u_record_gate.u_icg/ENA``)
 and the worst capacitance is at ``_42345_/Y``. Setup at SS has 1.1 ps and
 hold at FF 1.7 ps to spare, and the worst slew pin 2.1 ps. Each is a pass, and none is a margin.
+
+Views of top run 19
+-------------------
+
+The rewrite of the models' clock tree paths from
+``report_clock_latency -include_internal_latency``, tried on top run 16,
+gave 13 to 32 ps more spread than the readback, and why was not found
+then (record ``ccu_top_run17.rst``). The session that writes a model
+reads the eight-bank SDC with its 5% derates, and the readback removes
+them: at SS the greatest latency there, 667.1 ps, is the readback's 635.3
+ps times 1.05, and the least, 426.8 ps, is 0.95 times the top's share
+(333.7 ps) plus the partition's own 109.8 ps. The rewrite now removes the
+derates first (``flow/ccu_top/handoff.tcl``). ``make views`` and ``make
+views-readback`` on top run 19 with bank run 12 took 2 and 10 minutes on
+four threads, beside a detailed route on 14, and every comparison passed::
+
+    readback view=timing item=SS.insertion.clk.min reference="435.7 ps" view_value="435.7 ps, off by 0.0 ps, tolerance 2.0 ps" result=pass
+    readback view=timing item=SS.insertion.clk.max reference="645.3 ps" view_value="645.3 ps, off by 0.0 ps, tolerance 2.0 ps" result=pass
+    readback view=timing item=TT.insertion.clk.max reference="471.8 ps" view_value="471.8 ps, off by 0.0 ps, tolerance 2.0 ps" result=pass
+    readback view=timing item=FF.insertion.clk.max reference="378.0 ps" view_value="378.0 ps, off by 0.0 ps, tolerance 2.0 ps" result=pass
+    VIEWS READBACK PASS
+
+The nearest comparison to its tolerance is still the setup at the
+partition scan inputs at SS, 48.2 ps apart against 50 ps.
