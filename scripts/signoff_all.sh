@@ -42,16 +42,21 @@ rm -f build/checks/signoff_top.txt
 step top-signoff scripts/run_checks.sh "signoff-top=make --no-print-directory signoff-top" \
   > build/checks/top_group.txt 2>&1 &
 top_group=$!
-step own-checks scripts/run_checks.sh \
+# The own checks run in two groups of about 35 minutes each beside the sign-off run, since in one
+# group they took 70 minutes, longer than the sign-off run itself.
+step simulation-checks scripts/run_checks.sh \
   "scan-flush-full=make --no-print-directory scan-flush-full" \
   "reset-xsim-top=make --no-print-directory reset-xsim-top" \
   "clamp-xsim=make --no-print-directory clamp-xsim" \
+  > build/checks/simulation_group.txt 2>&1 &
+simulation_group=$!
+step timing-checks scripts/run_checks.sh \
   "flat-timing=make --no-print-directory flat-timing" \
   "level-metrics=make --no-print-directory level-metrics" \
   "clock-slew=make --no-print-directory clock-slew" \
   "upf-read=make --no-print-directory upf-read" \
-  > build/checks/own_group.txt 2>&1 &
-own_group=$!
+  > build/checks/timing_group.txt 2>&1 &
+timing_group=$!
 
 # The top's static drop loads its own cells with sign-off's power on the workload run, so the IR group
 # starts once the sign-off run has judged power (about 16 minutes in, against about an hour for the
@@ -67,13 +72,16 @@ step ir-checks scripts/run_checks.sh \
   "ir-rails=make --no-print-directory ir-maps" \
   > build/checks/ir_group.txt 2>&1
 ir_status=$?
-wait $own_group
-own_status=$?
+wait $simulation_group
+simulation_status=$?
+wait $timing_group
+timing_status=$?
 wait $top_group
 top_status=$?
-cat build/checks/top_group.txt build/checks/own_group.txt build/checks/ir_group.txt
+cat build/checks/top_group.txt build/checks/simulation_group.txt build/checks/timing_group.txt build/checks/ir_group.txt
 
-if [ $bank_status -ne 0 ] || [ $top_status -ne 0 ] || [ $own_status -ne 0 ] || [ $ir_status -ne 0 ]; then
+if [ $bank_status -ne 0 ] || [ $top_status -ne 0 ] || [ $simulation_status -ne 0 ] || [ $timing_status -ne 0 ] ||
+  [ $ir_status -ne 0 ]; then
   echo "SIGNOFF ALL FAIL: see build/checks"
   exit 1
 fi

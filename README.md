@@ -84,9 +84,9 @@ and a bench on the partition's ports checks its response outputs. The
 sign-off configurations now simulate the project's SRAM model, which checks
 the order of every macro access and can invert one stored bit on request,
 and every mutant is caught at both levels. A clean checkout of commit
-6eb30f3 passed `.ci/run` with an empty HOME in 21 minutes (11 checks
-passed, 0 failed), coverage and mutants included, beside a detailed route
-on 14 threads. Later commits change documents only. Each figure in the
+10f91ec passed `.ci/run` with an empty HOME in 38 minutes (11 checks
+passed, 0 failed), coverage and mutants included, at the lowest priority
+beside a detailed route on 14 threads. Each figure in the
 table names its run.
 
 | Target | Specification | Measured | Run |
