@@ -175,3 +175,46 @@ four threads, beside a detailed route on 14, and every comparison passed::
 
 The nearest comparison to its tolerance is still the setup at the
 partition scan inputs at SS, 48.2 ps apart against 50 ps.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` was started on a clean checkout of commit 30d0b8a, with
+an empty build folder, beside top run 19's sign-off run, own checks and
+views and a CI run. It was stopped in the top's sign-off run, about an
+hour before it would have ended. Its stage times, from ``build/stage_times.txt`` and
+``build/checks/signoff_times.txt``:
+
+=====================================================  ==========
+Stage                                                  Wall time
+=====================================================  ==========
+partition, synthesis to GDS (``gds-bank``)             2,266 s
+partition sign-off and reset simulation, beside        1,557 s
+the top's flow (both passed)
+top: partition views, synthesis, floorplan, grid,      335 s
+scan
+top: placement                                         956 s
+top: clock tree                                        1,385 s
+top: global route with two hold passes                 1,895 s
+top: detailed route (seven passes to 0) and ECO        7,606 s
+top: finish and GDS                                    173 s
+start to the top's GDS                                 4 h 3 min 40 s
+=====================================================  ==========
+
+The build repeated top run 19 exactly. The global route stage's
+figures match top run 18's line for line, the detailed route's passes
+read 16,992, 2,277, 1,352, 27, 3, 3 and 0 violations as top run 18's
+did, and the ECO made the same 12 swaps and no round::
+
+    eco_1_swap fast: WNS 287.7 ps, TNS 0.0 ps, hold 1.7 ps, clock slew 45.5 ps
+    eco: ended after 0 rounds of repair
+
+The top's ``8_final.def``, ``8_final.v`` and ``8_final.spef`` are equal
+to top run 19's, and the partition's ``8_final.def`` and ``8_final.v`` to
+bank run 12's, except for their date lines. Top run 19's sign-off run
+took 66 minutes beside other work and top run 18's 57 minutes on 10
+cores, so the whole call should take about 5 h 5 min. The own checks,
+in one group in this commit's ``scripts/signoff_all.sh``, took about 70
+minutes in a row, and they now run in two groups (commit 6aa1ee6).
+Whether the sign-off run and the own checks pass within this one call
+was not seen.

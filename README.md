@@ -205,8 +205,11 @@ the planned total.
 ### Open
 
 - The design is not signed off by one `make signoff` run from a clean
-  checkout. Its two SIGNOFF PASS verdicts come from separate runs (bank
-  run 12, top run 16), and the own checks were run on those builds.
+  checkout. Its SIGNOFF PASS verdicts come from separate runs (bank run
+  12, top runs 16, 18 and 19), and the own checks were run on those builds.
+- Top run 19, what main's flow builds, passes with little to spare: setup
+  1.1 ps at SS, hold 1.7 ps at FF, and the worst slew pin 317.9 ps at SS
+  against 320 ps.
 - The slew limit is met with little to spare: 316.1 ps at SS against 320
   ps on top run 16, at `_38126_/A2` on a functional net (top run 15: 316.2
   ps at FF in the scan enable tree). On top run 16 no pin of the scan
@@ -239,19 +242,17 @@ the planned total.
   upset run, and the top's bench has no free run for it (twelve is the
   most that the bench check takes).
 - The IR figures rest on the SRAMs' stated 3 mW (estimates).
-- `make signoff` has not run from end to end in one call, and with the
-  present flow it would take about seven hours, against the six that it
-  must fit in. Timed stage by stage on bank run 14 and top runs 16 and 18
-  (records `runs/ccu_top_run16.rst`, `runs/ccu_top_run17.rst`): the
-  partition 42 min on 14 route threads, the top's synthesis to scan 6 min,
-  placement 19 min, clock tree 26 min, global route with its hold passes
-  37 to 39 min, detailed route 2 h 9 min to 2 h 31 min, one ECO round 1 h
-  22 min with both extractions, finish and GDS 4 min, and the top's
-  sign-off 62 minutes, most of it the kit's DRC deck. Without the ECO round
-  the sum is about 5 h 50 min. The ECO round is started by hold misses that
-  appear only on the extracted layout, and its detailed route sweeps the
-  whole top. The IR checks now start once the top's sign-off run has
-  judged power, beside the rest of that run (commit 32a6b47).
+- `make signoff` has not yet run from end to end in one call. A call on a
+  clean checkout of commit 30d0b8a reached the top's GDS in 4 h 4 min
+  and was stopped in the top's sign-off run (record
+  `runs/ccu_top_run19.rst`). It built top run 19 again exactly, with no ECO
+  round. Stage times: the partition 38 min (its sign-off beside the top's
+  flow, passing), the top's views to scan 6 min, placement 16 min, clock
+  tree 23 min, global route 32 min, detailed route and ECO 2 h 7 min,
+  finish and GDS 3 min. With the top's sign-off run (57 to 66 minutes on
+  top runs 18 and 19) the whole call should take about 5 h 5 min, and the
+  own checks now run in two groups beside it, since in one group they
+  took about 70 minutes (commit 6aa1ee6).
 - The partition scan inputs stay close to their 50 ps tolerance in the
   views' readback (setup 48.2 ps apart at SS on top run 19), because the
   partition's Liberty view holds its check arcs as single values at an
