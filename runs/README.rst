@@ -54,15 +54,16 @@ top 16   GDS, one ECO round, whole sign-off run (PASS)     0.020   0.000   0.005
 top 17   global route from top run 16's tree; stopped      0.007   0.000   -0.003  0         --   die 431.9 x 230.6              `ccu_top_run17.rst`_
 top 18   GDS, one ECO round, whole sign-off run (PASS)     0.001   0.000   0.005   0         0    8,369, die 431.9 x 230.6       `ccu_top_run17.rst`_
 top 19   top run 18 routed, ECO by swaps, sign-off (PASS)  0.001   0.000   0.002   0         0    8,360, die 431.9 x 230.6       `ccu_top_run19.rst`_
-top 20   clean make signoff to GDS; stopped in sign-off    0.001   0.000   0.002   0         0    8,360, die 431.9 x 230.6       `ccu_top_run19.rst`_
+top 20   make signoff, clean checkout (SIGNOFF PASS)       0.001   0.000   0.002   0         0    8,360, die 431.9 x 230.6       `ccu_top_run19.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
 Bank run 12 and top run 19 are the current state. Top run 19 is top run
 18's detailed route with the ECO that repairs by threshold-voltage swaps,
 and its row gives sign-off's figures (`ccu_top_run19.rst`_). Top run 20 is
-``make signoff`` on a clean checkout of commit 30d0b8a, stopped in the
-top's sign-off run. It built bank run 12 and top run 19 again exactly, and
-its row gives the ECO's figures on its extraction. Top runs 17
+``make signoff`` on a clean checkout of commit 30d0b8a, which gave SIGNOFF
+PASS at both levels with every own check passing in 5 h 3 min. It built
+bank run 12 and top run 19 again exactly, and its row gives sign-off's
+figures. Top runs 17
 and 18 took top run 16's clock tree through the changed global route
 stage, and top run 18 was signed off after one ECO round
 (`ccu_top_run17.rst`_). Before them, bank run 12 and top run 15 were the

@@ -179,10 +179,17 @@ partition scan inputs at SS, 48.2 ps apart against 50 ps.
 make signoff from a clean checkout
 ----------------------------------
 
-``make signoff`` was started on a clean checkout of commit 30d0b8a, with
-an empty build folder, beside top run 19's sign-off run, own checks and
-views and a CI run. It was stopped in the top's sign-off run, about an
-hour before it would have ended. Its stage times, from ``build/stage_times.txt`` and
+``make signoff`` ran on a clean checkout of commit 30d0b8a, with an empty
+build folder, beside top run 19's sign-off run, own checks and views and
+a CI run, and ended in 5 h 3 min (18,155 s) with SIGNOFF PASS at both levels and every
+own check passing::
+
+    SIGNOFF PASS ccu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF ALL PASS
+
+The checkout had no lock beside it, so ``lock`` was not applicable. Its
+stage times, from ``build/stage_times.txt`` and
 ``build/checks/signoff_times.txt``:
 
 =====================================================  ==========
@@ -211,10 +218,18 @@ did, and the ECO made the same 12 swaps and no round::
 
 The top's ``8_final.def``, ``8_final.v`` and ``8_final.spef`` are equal
 to top run 19's, and the partition's ``8_final.def`` and ``8_final.v`` to
-bank run 12's, except for their date lines. Top run 19's sign-off run
-took 66 minutes beside other work and top run 18's 57 minutes on 10
-cores, so the whole call should take about 5 h 5 min. The own checks,
-in one group in this commit's ``scripts/signoff_all.sh``, took about 70
-minutes in a row, and they now run in two groups (commit 6aa1ee6).
-Whether the sign-off run and the own checks pass within this one call
-was not seen.
+bank run 12's, except for their date lines. The top's sign-off run took
+2,665 s for the deck's DRC, its longest check, and ended 2,676 s after
+the top's GDS. The own checks, in one group in this commit's
+``scripts/signoff_all.sh``, took 3,535 s in a row and ended the call
+(scan flush 845 s, both reset simulations, clamp simulation 929 s, flat
+timing 1,041 s, level metrics, clock slew 628 s, UPF read), and they now run in
+two groups (commit 6aa1ee6). The IR checks took 275 s once sign-off had
+judged power.
+
+The sign-off figures of the call equal top run 19's (setup +1.1 ps at SS,
+hold +1.7 ps at FF, worst slew 317.9 ps at SS, port skew of ``clk`` 44.4
+ps against 58.8 ps), and the own checks' figures too (flat timing setup
+0.0 ps at SS and hold +0.8 ps at FF, clock slew 54.0 ps at SS, 13,031
+cycles of clamp simulation over 20,617 state elements, static drop summed
+at 1.25 times the peak 1.75% on ``VDD`` and 2.04% at the four-bank peak).

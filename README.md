@@ -19,9 +19,18 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and every own check passes, but not yet
-from one `make signoff` run from a clean checkout, so the design is not
-signed off as its specification defines it. `ccu_bank` gives SIGNOFF PASS
+The design is signed off: one `make signoff` run on a clean checkout of
+commit 30d0b8a, with an empty build folder, gave SIGNOFF PASS for
+`ccu_bank` (28 checks) and for `ccu_top` (29 checks), and every own check
+passed in it (flat timing, clock slew, scan flush, both reset
+simulations, clamp simulation, level metrics, UPF read and both IR
+checks). It took 5 h 3 min on this machine with no ECO round of routing,
+and it built bank run 12 and top run 19 again exactly (top run 20, record
+`runs/ccu_top_run19.rst`). The checkout had no lock beside it, so
+sign-off's `lock` check was not applicable there. The limits in
+`signoff/` are the lock's copies, and top run 19's sign-off run, made
+where the lock is, passed its `lock` check. The table
+below takes its figures from that run. Earlier runs follow. `ccu_bank` gives SIGNOFF PASS
 on bank run 12 (the flow at commit e8de354; figures in `runs/signoff.csv`),
 and `signoff run --release` on the same build also gives SIGNOFF PASS (29
 checks, 15 minutes on 4 cores). Its sign-off configuration has since named
@@ -65,10 +74,7 @@ threshold-voltage swaps before it routes anything. Twelve swaps cleared
 every miss, and no net was routed again (record `runs/ccu_top_run19.rst`).
 It gives SIGNOFF PASS (29 checks; setup +1.1 ps at SS, hold +24.3 ps at
 SS, +12.3 ps at TT and +1.7 ps at FF; worst slew pin 317.9 ps at SS), and
-every own check passes on it, IR included. A `make signoff` from a clean
-checkout of commit 30d0b8a was started in the same session (see Open).
-
-The figures below stay top run 16's.
+every own check passes on it, IR included.
 
 Figures below are sign-off's unless named otherwise.
 
@@ -91,28 +97,28 @@ table names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` +0.0204 ns, flat with the partitions +0.0204 ns | bank run 12 (signoff `slack`), top run 16 (signoff `slack`, `make flat-timing`) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.001 ns; `ccu_top` +0.0050 ns at FF, +0.0120 ns at TT and +0.0219 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0219 ns at SS | bank run 12 (signoff `slack`), top run 16 (signoff `slack`, `make flat-timing`) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew passes, own check 54.2 ps at SS, 47.4 ps at TT and 47.4 ps at FF | bank run 12, top run 16 (signoff `clocks`, `make clock-slew`) |
-| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.161% (SRAMs at 3 mW each) | bank run 12 (signoff `ir`) |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | top run 16, routed (`make ir-final-top`, signoff `ir`) |
-| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.74%, `VDD_SW` 1.76%, `VSS` 1.60%, `VDD` at the four-bank peak 2.03% (estimates, SRAMs at their stated 3 mW) | top run 16 with bank run 12 (`make ir-maps`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes and the ECO round's four, every item of signoff `routing` and `drc` passes | bank run 12 (signoff `routing`, `drc`), top run 16 (router, signoff) |
-| Slew and capacitance | the kit's limits (0.32 ns slew) | `ccu_bank` pass; `ccu_top` worst slew 0.3161 ns at SS and 0.3099 ns at FF, worst capacitance 17.45 fF against 23.04 fF | bank run 12, top run 16 (signoff `electrical`) |
-| LVS and equivalence | pass | `ccu_bank` pass (LVS traced from the GDS; the kit has no LVS deck); `ccu_top` equivalence, RTL proof and LVS pass | bank run 12, top run 16 (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | bank run 12, top run 16 (signoff `gatesim`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` +0.0011 ns, flat with the partitions +0.0000 ns | `make signoff` at 30d0b8a (signoff `slack`, `make flat-timing`) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.0008 ns; `ccu_top` +0.0017 ns at FF, +0.0123 ns at TT and +0.0243 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0237 ns at SS | `make signoff` at 30d0b8a (signoff `slack`, `make flat-timing`) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 44.4 ps, own check 54.0 ps at SS | `make signoff` at 30d0b8a (signoff `clocks`, `make clock-slew`) |
+| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.167% (SRAMs at 3 mW each) | `make signoff` at 30d0b8a (signoff `ir` of `ccu_bank`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | `make signoff` at 30d0b8a (`make ir-final-top`, signoff `ir`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.75%, `VDD_SW` 1.76%, `VSS` 1.61%, `VDD` at the four-bank peak 2.04% (estimates, SRAMs at their stated 3 mW) | `make signoff` at 30d0b8a (`make ir-maps`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes with no ECO round, every item of signoff `routing` and `drc` passes | `make signoff` at 30d0b8a (router, signoff `routing`, `drc`) |
+| Slew and capacitance | the kit's limits (0.32 ns slew) | `ccu_bank` worst slew 0.3082 ns; `ccu_top` worst slew 0.3179 ns at SS and 0.282 ns at FF, worst capacitance 15.86 fF against 23.04 fF | `make signoff` at 30d0b8a (signoff `electrical`) |
+| LVS and equivalence | pass | both levels pass (LVS traced from the GDS; the kit has no LVS deck) | `make signoff` at 30d0b8a (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | `make signoff` at 30d0b8a (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
-| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.75% of routed cells, 18.95% with the partitions | bank run 12, top run 16 (`make level-metrics`) |
+| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.71% of routed cells, 18.91% with the partitions | `make signoff` at 30d0b8a (`make level-metrics`) |
 | Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 11 |
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
-| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches (routed top of top run 16 with the routed partitions of bank run 12) | `make scan-flush-full` |
-| No control output unknown after reset | none | `ccu_bank` none unknown (final database); `ccu_top` none unknown (routed top of top run 16) | `make reset-xsim-bank`, `make reset-xsim-top` |
-| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle (routed top of top run 16, partitions of bank run 12) | `make clamp-xsim` |
-| Placed cells | about 194,000 planned | 148,167 (8 x 12,028 routed partitions + 51,943 in the routed top), at `STAGE_ENTRIES` 20 | bank run 12, top run 16 (`make level-metrics`) |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches | `make signoff` at 30d0b8a (`make scan-flush-full`) |
+| No control output unknown after reset | none | none unknown at either level | `make signoff` at 30d0b8a (`make reset-xsim-bank`, `make reset-xsim-top`) |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle | `make signoff` at 30d0b8a (`make clamp-xsim`) |
+| Placed cells | about 194,000 planned | 148,423 (8 x 12,028 routed partitions + 52,199 in the routed top), at `STAGE_ENTRIES` 20 | `make signoff` at 30d0b8a (`make level-metrics`) |
 | SRAMs | 32 | 32 | |
-| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 20 of 20, `ccu_bank` 30 of 30 and 20 of 20 (with the partition bench; 29 and 19 by the top's bench alone) | signoff `mutants` |
-| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | signoff `coverage` |
+| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 20 of 20, `ccu_bank` 30 of 30 and 20 of 20 (with the partition bench; 29 and 19 by the top's bench alone) | `make signoff` at 30d0b8a (signoff `mutants`) |
+| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | `make signoff` at 30d0b8a (signoff `coverage`) |
 
 The planned 194,000 cells assumed about 22,000 cells a partition and 18,000
 in the top. The RTL maps to about 9,600 placed cells a partition (12,000
@@ -197,6 +203,10 @@ the planned total.
 - The top's IR check loads the top's own cells with sign-off's power of the
   routed top on the workload run, one figure a cell, in place of a stated
   activity (record `runs/ccu_top_ir_rails.rst`).
+- One `make signoff` run on a clean checkout of commit 30d0b8a gave
+  SIGNOFF PASS at both levels with every own check passing, in 5 h 3 min.
+  The ECO repairs hold and slew by threshold-voltage swaps before any
+  round of buffers and routing, and that run needed no such round.
 - `make signoff` runs both levels to GDS, the sign-off command at each level
   and the project's own checks in one call, with the partition's sign-off
   beside the top's flow, and records each stage's wall time. Each own check
@@ -204,10 +214,7 @@ the planned total.
 
 ### Open
 
-- The design is not signed off by one `make signoff` run from a clean
-  checkout. Its SIGNOFF PASS verdicts come from separate runs (bank run
-  12, top runs 16, 18 and 19), and the own checks were run on those builds.
-- Top run 19, what main's flow builds, passes with little to spare: setup
+- The signed-off build passes with little to spare: setup
   1.1 ps at SS, hold 1.7 ps at FF, and the worst slew pin 317.9 ps at SS
   against 320 ps.
 - The slew limit is met with little to spare: 316.1 ps at SS against 320
@@ -242,23 +249,14 @@ the planned total.
   upset run, and the top's bench has no free run for it (twelve is the
   most that the bench check takes).
 - The IR figures rest on the SRAMs' stated 3 mW (estimates).
-- `make signoff` has not yet run from end to end in one call. A call on a
-  clean checkout of commit 30d0b8a reached the top's GDS in 4 h 4 min
-  and was stopped in the top's sign-off run (record
-  `runs/ccu_top_run19.rst`). It built top run 19 again exactly, with no ECO
-  round. Stage times: the partition 38 min (its sign-off beside the top's
-  flow, passing), the top's views to scan 6 min, placement 16 min, clock
-  tree 23 min, global route 32 min, detailed route and ECO 2 h 7 min,
-  finish and GDS 3 min. With the top's sign-off run (57 to 66 minutes on
-  top runs 18 and 19) the whole call should take about 5 h 5 min, and the
-  own checks now run in two groups beside it, since in one group they
-  took about 70 minutes (commit 6aa1ee6).
 - The partition scan inputs stay close to their 50 ps tolerance in the
   views' readback (setup 48.2 ps apart at SS on top run 19), because the
   partition's Liberty view holds its check arcs as single values at an
   ideal input slew. On top run 13 their hold was 50.8 ps apart and failed.
-- Release 1.0 is not made, because no `make signoff` run from a clean
-  checkout has given its figures.
+- Release 1.0 is not made. `runs/signoff.csv` still holds top run 16's
+  figures for `ccu_top`, `signoff run --release` has not been run on the
+  signed-off build, and the hand-off views were built from top run 19,
+  which is the same layout, not from the `make signoff` build.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
