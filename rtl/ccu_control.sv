@@ -13,6 +13,7 @@ module ccu_control (
   output logic clamps_on,
   output logic [15:0] window,
   output logic [7:0] bank_rst_n,
+  output logic [7:0] bank_rst_n_next,
   output logic [7:0] inject_single,
   output logic [7:0] inject_double,
   output logic clear_valid,
@@ -52,9 +53,11 @@ module ccu_control (
   logic execute;
   logic write_access;
   logic clear_done;
+  logic clear_discard;
   logic clear_abandoned;
 
   logic north_row_reset;
+  logic north_row_reset_next;
   logic [2:0] inject_bank;
   logic inject_single_armed;
   logic inject_double_armed;
@@ -96,8 +99,10 @@ module ccu_control (
   assign execute = armed && request_seen && !ring_acknowledge && !clear_valid;
   assign write_access = execute && ring_write;
 
-  // a clear for a bank held in reset is complete, since the bank zeroes its records anyway
-  assign clear_done = clear_valid && (clear_taken || !bank_rst_n[clear_conn[2:0]]);
+  // A clear for a bank held in reset or behind the clamps is discarded at its access, because that
+  // bank returns no credit: the bank in reset zeroes its records anyway.
+  assign clear_discard = !bank_rst_n[ring_write_data[2:0]] || (clamps_on && ring_write_data[2]);
+  assign clear_done = clear_valid && clear_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,7 +116,7 @@ module ccu_control (
         armed <= 1'b1;
       end
 
-      if (execute && !(ring_write && ring_address == ADDRESS_CLEAR)) begin
+      if (execute && !(ring_write && ring_address == ADDRESS_CLEAR && !clear_discard)) begin
         ring_acknowledge <= 1'b1;
       end else if (ring_acknowledge && !request_seen) begin
         ring_acknowledge <= 1'b0;
@@ -120,7 +125,7 @@ module ccu_control (
       end
 
       // clear held until dispatch takes it
-      if (write_access && ring_address == ADDRESS_CLEAR) begin
+      if (write_access && ring_address == ADDRESS_CLEAR && !clear_discard) begin
         clear_valid <= 1'b1;
         clear_conn <= ring_write_data[11:0];
         clear_abandoned <= 1'b0;
@@ -135,6 +140,11 @@ module ccu_control (
     end
   end
 
+  // The north row's reset reaches dispatch's credit counts in the access cycle, so that no entry
+  // leaves staging for banks 4 to 7 after the edge at which the write takes effect.
+  assign north_row_reset_next = (write_access && ring_address == ADDRESS_CONTROL) ? ring_write_data[2] : north_row_reset;
+  assign bank_rst_n_next = {{4{!north_row_reset_next}}, 4'hF};
+
   // configuration
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,12 +157,12 @@ module ccu_control (
       if (write_access && ring_address == ADDRESS_CONTROL) begin
         eight_bank_mode <= ring_write_data[0];
         clamps_on <= ring_write_data[1];
-        north_row_reset <= ring_write_data[2];
       end
       if (write_access && ring_address == ADDRESS_WINDOW) begin
         window <= ring_write_data[15:0];
       end
-      bank_rst_n <= {{4{!north_row_reset}}, 4'hF};
+      north_row_reset <= north_row_reset_next;
+      bank_rst_n <= bank_rst_n_next;
     end
   end
 
@@ -261,7 +271,7 @@ module ccu_control (
       end
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
-        if (!bank_rst_n[bank]) begin
+        if (!bank_rst_n_next[bank]) begin
           credit_count[bank] <= '0;
         end else if (req_credit[bank] && !credit_count[bank][3]) begin
           credit_count[bank] <= credit_count[bank] + 1'b1;
@@ -291,7 +301,7 @@ module ccu_control (
       north_in_banks <= '0;
       north_downstream <= '0;
     end else begin
-      if (!bank_rst_n[4]) begin
+      if (!bank_rst_n_next[4]) begin
         north_in_banks <= '0;
       end else begin
         north_in_banks <= north_in_banks + 7'(dispatch_north) - 7'(north_responses);

@@ -6,7 +6,7 @@ module ccu_dispatch (
   input  logic [2:0] head_bank,
   input  logic [8:0] head_index,
   input  logic [119:0] leave_record,
-  input  logic [7:0] bank_rst_n,
+  input  logic [7:0] bank_rst_n_next,
   input  logic [7:0] req_credit,
   input  logic clear_valid,
   input  logic [11:0] clear_conn,
@@ -39,7 +39,7 @@ module ccu_dispatch (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       sent[b] = (leave & (head_bank == 3'(b))) | (clear_go & (clear_conn[2:0] == 3'(b)));
-      credit_next[b] = bank_rst_n[b] ? (credit[b] + {3'd0, req_credit[b]} - {3'd0, sent[b]}) : 4'd0;
+      credit_next[b] = bank_rst_n_next[b] ? (credit[b] + {3'd0, req_credit[b]} - {3'd0, sent[b]}) : 4'd0;
       credit_available_next[b] = (credit_next[b] != 4'd0);
     end
   end

@@ -12,6 +12,7 @@ module ccu_reset (
   logic core_release;
   logic ring_release;
   logic core_release_ring;
+  logic core_release_ring_held;
 
   // release into each clock
   ccu_sync u_core_sync (
@@ -36,9 +37,15 @@ module ccu_reset (
     .q(core_release_ring)
   );
 
+  // The core reset clears the synchronizer at once, so one plain flip-flop more lets the ring node
+  // see it change only at ring_clk edges.
+  always_ff @(posedge ring_clk) begin
+    core_release_ring_held <= core_release_ring;
+  end
+
   // synchronizers bypassed in scan test
   assign core_rst_n = scan_mode ? rst_n : core_release;
   assign ring_side_rst_n = scan_mode ? ring_rst_n : ring_release;
-  assign core_active_ring = scan_mode ? rst_n : core_release_ring;
+  assign core_active_ring = scan_mode ? rst_n : core_release_ring_held;
 
 endmodule

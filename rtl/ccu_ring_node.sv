@@ -120,6 +120,11 @@ module ccu_ring_node (
           state <= RECEIVE;
         end
       endcase
+
+      // request withdrawn in any state while the core is in reset
+      if (!core_active) begin
+        request <= 1'b0;
+      end
     end
   end
 

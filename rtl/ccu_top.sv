@@ -34,6 +34,7 @@ module ccu_top #(
   logic north_pass;
   logic [15:0] window;
   logic [7:0] bank_rst_n;
+  logic [7:0] bank_rst_n_next;
   logic [7:0] inject_single;
   logic [7:0] inject_double;
   logic clear_valid;
@@ -112,7 +113,7 @@ module ccu_top #(
     .s_axis_tdata(s_axis_tdata),
     .eight_bank_mode(eight_bank_mode),
     .window(window),
-    .bank_rst_n(bank_rst_n),
+    .bank_rst_n_next(bank_rst_n_next),
     .clear_valid(clear_valid),
     .clear_conn(clear_conn),
     .clear_taken(clear_taken),
@@ -532,6 +533,7 @@ module ccu_top #(
     .clamps_on(clamps_on),
     .window(window),
     .bank_rst_n(bank_rst_n),
+    .bank_rst_n_next(bank_rst_n_next),
     .inject_single(inject_single),
     .inject_double(inject_double),
     .clear_valid(clear_valid),
