@@ -78,7 +78,7 @@ module front_equivalence #(
     .s_axis_tdata(s_axis_tdata),
     .eight_bank_mode(eight_bank_mode),
     .window(window),
-    .bank_rst_n(bank_rst_n),
+    .bank_rst_n_next(bank_rst_n),
     .clear_valid(clear_valid),
     .clear_conn(clear_conn),
     .clear_taken(current_clear_taken),
