@@ -99,9 +99,10 @@ module ccu_control (
   assign execute = armed && request_seen && !ring_acknowledge && !clear_valid;
   assign write_access = execute && ring_write;
 
-  // A clear for a bank held in reset or behind the clamps is discarded at its access, because that
-  // bank returns no credit: the bank in reset zeroes its records anyway.
-  assign clear_discard = !bank_rst_n[ring_write_data[2:0]] || (clamps_on && ring_write_data[2]);
+  // A clear is discarded at its access when its bank sits behind the clamps or has returned no credit
+  // since its reset, because no credit would take it there. A bank without credits zeroes every
+  // record in its initialization and receives no update before its credits arrive.
+  assign clear_discard = credit_count[ring_write_data[2:0]] == '0 || (clamps_on && ring_write_data[2]);
   assign clear_done = clear_valid && clear_taken;
 
   always_ff @(posedge clk) begin
