@@ -164,10 +164,14 @@ Clocks and resets
 -----------------
 
 ``clk`` (850 MHz) and ``ring_clk`` (100 MHz) are independent, and no phase
-relation between them is assumed. Both must run while either reset is low.
-Each reset must be held low for at least 50 ns, which is five ``ring_clk``
-cycles and 43 ``clk`` cycles (Dunmore-CCU interface, Resets). The resets may
-be asserted and released in any order.
+relation between them is assumed. Either may run slower, as long as ``clk``
+is no slower than ``ring_clk`` (Dunmore-CCU interface, Ports of ccu_top).
+Both must run while either reset is low. Either clock may stop while both
+resets are high, and a frame in flight then waits until it runs again. Each
+reset must be held low for at least five ``ring_clk`` cycles and 43 ``clk``
+cycles, whichever is longer, which is 50 ns at 850 and 100 MHz (Dunmore-CCU
+interface, Resets). The resets may be asserted and
+released in any order.
 
 After ``rst_n`` the slice is in four-bank mode with the clamps on and banks
 4 to 7 in reset, whether or not ``VDD_SW`` is up. Banks 0 to 3 then write
@@ -312,10 +316,12 @@ No slice clears either bit, so the host must send both as 0. Command bits
 or 0x41 when refused, and its data bytes unchanged.
 
 A write to ``CLEAR`` completes only when the clear has left dispatch, which
-needs a credit from the record's bank. A clear for a bank held in reset
-(banks 4 to 7 while bit 2 of ``CONTROL`` is set) is discarded, and its write
-completes at once. Banks 4 to 7 rewrite every record to zero when they are
-released, so such a clear is not needed.
+needs a credit from the record's bank. A clear is discarded when its bank
+has returned no credit since its reset (a bank held in reset, one still
+initializing, or one released under the clamps), and for banks 4 to 7 while
+bit 1 of ``CONTROL`` is set. Its write then completes at its access like a
+write to any other register. A bank rewrites every record to zero when it
+initializes.
 
 ``INJECT`` reads back the value last written, whether or not the error has
 been used. Each write with bit 3 or bit 4 set arms one error for the next
@@ -369,16 +375,18 @@ cycles, rounded up, from the rise of the request to the rise of the
 acknowledge, which lies two to three ``clk`` cycles after it. At 850 MHz
 and 100 MHz three ``clk`` cycles (3.5 ns) fit in one ``ring_clk`` cycle, so
 m is 1 and the request is high for three ``ring_clk`` cycles. m grows by
-one for every further ``ring_clk`` cycle that three ``clk`` cycles span.
-At these clocks the ring node sees the acknowledge low again one cycle
-after it has sent byte 0, well before any later frame can reach it. A
-refused frame raises no request, and the slice sends it on one cycle later
-than a frame that it passes.
+one for every further ``ring_clk`` cycle that three ``clk`` cycles span, up
+to 3 where ``clk`` is as slow as ``ring_clk``. Over that whole range the
+ring node sees the acknowledge low again before it sends byte 6, so a later
+frame never waits for it. A refused frame raises no request, and the slice
+sends it on one cycle later than a frame that it passes.
 
-A write to ``CLEAR`` raises the acknowledge only when dispatch takes the
-clear, which waits for a credit of the record's bank. Its frame is delayed
-by that wait, rounded up to whole ``ring_clk`` cycles, and the host cannot
-predict it.
+A write to ``CLEAR`` that goes to dispatch raises the acknowledge at the
+third ``clk`` edge after its access at the earliest, once dispatch has
+taken the clear, and later when the record's bank has no credit. Its frame
+is delayed by that wait, rounded up to whole ``ring_clk`` cycles, and the
+host cannot predict it. A discarded clear raises the acknowledge at its
+access, as in the table.
 
 With eight slices, byte 0 of a frame for one of them leaves the last slice
 7 x 8 + 12 + m cycles after the host sent it (69 at 850 and 100 MHz), and
@@ -428,10 +436,23 @@ banks 4 to 7 do not wait in the staging buffer and stall ingress while the
 banks initialize.
 
 ``VDD_SW`` may be off only while bits 1 and 2 of ``CONTROL`` are both set.
+While either bit is set, and after a release under the clamps, a ``CLEAR``
+for banks 4 to 7 is discarded (Ring addressing).
+
 Setting bit 2 before ``STATUS`` reports the north row idle loses the
-updates already dispatched to banks 4 to 7. Events for them that are still
-in the staging buffer wait until the row is powered up again, and can stall
+updates and clears for banks 4 to 7 that reached dispatch at or before the
+edge at which the write takes effect, apart from those that have passed
+their column merge by the next edge. Events for them that are still in the
+staging buffer wait until the row is powered up again, and can stall
 ingress meanwhile.
+
+Setting bit 1 before ``STATUS`` reports the north row idle loses the update
+or clear behind every response that banks 4 to 7 send after the write takes
+effect. The ``req_credit`` pulses and error counts of those banks are lost
+in the clamps as well. Once a response has been lost, ``STATUS`` bit 0
+stays 0 until bit 2 is set. Bit 1 must not be cleared again before bit 2
+has been set, because the lost credits leave those banks short of credits
+until their next reset.
 
 Scan
 ----

@@ -37,7 +37,9 @@ Port                   Dir  Width  Clock         Function
 ``scan_out``           out  21     see below     scan chain outputs
 =====================  ===  =====  ============  ==========================================
 
-Inputs are sampled on the rising edge of their clock. ``scan_enable`` and
+The slice is specified for ``clk`` at 850 MHz or below and ``ring_clk`` at
+100 MHz or below, with ``clk`` no slower than ``ring_clk``. Inputs are
+sampled on the rising edge of their clock. ``scan_enable`` and
 ``scan_mode`` must be low in functional operation.
 
 Scan chains 2n and 2n+1 run through bank n (``u_bank_n``), chains 16 to 19
@@ -174,8 +176,9 @@ Ingress
 -------
 
 An event is accepted in a cycle with ``s_axis_tvalid`` and
-``s_axis_tready`` both high. ``s_axis_tready`` is low while the core is in
-reset and for at least two cycles after ``rst_n`` rises. It falls when the
+``s_axis_tready`` both high. After a core reset ``s_axis_tready`` rises at
+the third ``clk`` edge after ``rst_n`` rises (the fourth where ``rst_n``
+rises close to an edge). It falls when the
 staging buffer is full, the next event misses, and the oldest entry cannot
 leave, because its bank has no credit or because a clear takes dispatch in
 that cycle. Beats offered while it is low are not taken.
@@ -209,10 +212,10 @@ Egress
 A beat is transferred in a cycle with ``egress_valid`` and ``egress_ready``
 both high. ``egress_valid`` never falls without a transfer, and
 ``egress_data`` is stable while ``egress_valid`` is high and
-``egress_ready`` low. Each staged update and each record clear gives exactly
-one beat. Beats for one connection leave in the order in which their
-updates left the staging buffer. The order of beats for different banks is
-free.
+``egress_ready`` low. Each staged update and each record clear that goes to
+dispatch gives exactly one beat. Beats for one connection leave in the
+order in which their updates left the staging buffer. The order of beats
+for different banks is free.
 
 Eviction latency is at most 12 cycles without contention, counted from the
 cycle in which the entry leaves the staging buffer to the cycle of the
@@ -255,9 +258,18 @@ request with the clear bit set. It takes a credit and the normal read and
 write slots of the bank. The record becomes zero with valid check bits and
 leaves its uncorrectable state. The clear gives an egress beat with a zero
 record and both flags clear. The read that the clear makes is checked and
-counted like any other. Updates that left the staging buffer before the
-clear are applied before it, and later ones after it. Events still staged
-for the connection are applied to the cleared record.
+counted like any other. The clear is loaded into the dispatch register at
+the second ``clk`` edge after its access, in place of the entry that would
+leave the staging buffer at that edge, or at a later edge once its bank has
+a credit. Updates that left the staging buffer at an earlier edge are
+applied before it, and later ones after it. Events still staged for the
+connection are applied to the cleared record.
+
+A clear is discarded at its access when its bank has returned no credit
+since its reset, or for banks 4 to 7 while the clamps are on. It changes no
+record and gives no beat. A bank without credits is held in reset, is
+initializing, or was released under the clamps, and in each case it has
+zeroed every record or will do so before it takes an update.
 
 Register ring
 -------------
@@ -297,18 +309,23 @@ Execution
 
 Each register has exactly one copy, in ``clk`` flip-flops. A frame is
 executed in the core by a four-phase request and acknowledge between the
-ring and core clock domains. The core performs the whole access in one
-``clk`` cycle, so a ring access and a core-side transfer to the same
-register meet in a defined order:
+ring and core clock domains. The core performs the whole access at one
+``clk`` edge, the access edge, which is the third ``clk`` edge after the
+request rises. An ingress transfer or a staging leave is counted at the
+second ``clk`` edge after it, and an error found by an SRAM read at the
+fourth ``clk`` edge after the read. A ring access and a core-side transfer
+to the same register therefore meet in a defined order:
 
-* A counter event in the cycle of a write to that counter is lost, and the
-  written value stands.
-* A read returns the value before any event of the same cycle.
-* A write to ``CONTROL`` or ``WINDOW`` takes effect at one clock edge, for
+* A count that lands at the access edge of a write to that counter is lost,
+  and the written value stands.
+* A read returns the value from before the access edge, without the count
+  that lands there.
+* A write to ``CONTROL`` or ``WINDOW`` takes effect at the access edge, for
   every unit at once.
 * A write to ``CLEAR`` completes once the clear has left dispatch, so that
-  a second clear waits for the first. A clear for a bank held in reset is
-  discarded, and the write completes at once.
+  a second clear waits for the first. The write of a discarded clear (see
+  Errors) completes at its access edge, like a write to any other
+  register.
 
 Registers
 ~~~~~~~~~
@@ -340,18 +357,22 @@ returned its credits. The north row is idle when no event accepted for
 banks 4 to 7 and no clear for them is anywhere between the ingress
 handshake and the egress handshake: the skid buffer, the staging pipeline
 and buffer, dispatch, the banks, the column merges, the collector and the
-egress register. While ``CONTROL`` holds the north row in reset, the
-updates and clears inside banks 4 to 7 and in their column merge buffers
-are dropped from that count, so that idle cannot stay low after the host
-has reset the row early. Beats already past the column merges still leave
-through egress and keep idle low until they do.
+egress register.
+
+A write to ``CONTROL`` that sets bit 2 loses every update and clear for
+banks 4 to 7 that reached the dispatch register at or before its access
+edge and has not been loaded into a column merge register by the next edge.
+Updates for those banks that are still staged at that edge wait for the
+release. The lost ones are dropped from the idle count, so that idle cannot
+stay low after the host has reset the row early. Beats already past the
+column merges still leave through egress and keep idle low until they do.
 
 If ``CONTROL`` releases the north row from reset while the clamps are on, a
 bank that ends its initialization under the clamps loses its credits there,
 is never shown initialized and is never sent a request. Staged events for
 banks 4 to 7 then wait, and can stall ingress, until the row is held in
 reset with the clamps off and released again, after which each is applied
-once.
+once. A ``CLEAR`` for those banks in that time is discarded (Errors).
 
 ``INJECT`` reads back the value last written. Each write with the single
 or double bit set arms one error, and with both bits set the error is
@@ -370,8 +391,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and release through a
 synchronizer into each clock that they reset. Both clocks must run while
-either reset is low. Each reset must be held low for at least 50 ns, which
-is five ``ring_clk`` cycles and 43 ``clk`` cycles.
+either reset is low. Each reset must be held low for at least five
+``ring_clk`` cycles and 43 ``clk`` cycles, whichever is longer, which is
+50 ns at 850 and 100 MHz.
 
 =====================  ========================================================================
 Reset                  Effect
@@ -381,9 +403,12 @@ Reset                  Effect
                        updates in flight are lost, every bank rewrites its records to zero, and
                        the configuration returns to its reset values. A ring frame being
                        executed is returned with ``refused``. The ring half sees the core reset
-                       within two ``ring_clk`` cycles, withdraws its request and refuses frames
-                       until the core has left reset. After the reset the core accepts a request
-                       only after it has seen the request low.
+                       at a ``ring_clk`` edge and withdraws its request at the next, within two
+                       ``ring_clk`` cycles of the assertion. Until it sees the core leave reset,
+                       at the third ``ring_clk`` edge after ``rst_n`` rises (the fourth where
+                       ``rst_n`` rises close to an edge), it refuses every frame whose last byte
+                       it takes. After the reset the core accepts a request only after it has
+                       seen the request low.
 ``ring_rst_n`` alone   The frame path and the ring half of the handshake return to reset. A frame
                        held in the slice is lost. A request already raised either completes in the
                        core or never starts, and no configuration value changes by the reset
@@ -391,14 +416,19 @@ Reset                  Effect
                        acknowledge is low.
 =====================  ========================================================================
 
-No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` is low and ``egress_valid`` is low while the core is in
-reset. Frames are ignored and ``ring_out_valid`` is low while the ring is
-in reset. The ring half leaves reset through a two-stage synchronizer, so
-the first byte of a frame is taken at the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises at the earliest (the fourth where
-``ring_rst_n`` rises close to an edge), and a frame that starts earlier is
-ignored. Banks held in reset by ``CONTROL`` are not served, and events for
+A reset takes hold at the first edge of its clock after it asserts, or at
+the second where it asserts close to an edge. ``s_axis_tready`` and
+``egress_valid`` are low from the edge at which the core reset takes hold,
+and ``ring_out_valid`` from the edge at which the ring reset takes hold. A
+transfer at that edge completes. An event taken there is lost with the
+others in flight, and an egress beat or a ring byte sent there has left the
+slice. After that edge no port accepts a transfer while the logic behind it
+is in reset, and frames are ignored while the ring is in reset.
+
+The ring half leaves reset through a two-stage synchronizer, so the first
+byte of a frame is taken at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises at the earliest (the fourth where ``ring_rst_n`` rises
+close to an edge), and a frame that starts earlier is ignored. Banks held in reset by ``CONTROL`` are not served, and events for
 them wait in the staging buffer, or are dropped in four-bank mode.
 
 Where requests meet

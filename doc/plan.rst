@@ -166,9 +166,13 @@ The clear counts as dispatched to its bank. It uses a credit and the normal
 read and write slots of the bank, and it gives one egress beat. Its order
 against the updates of the same record is fixed at dispatch.
 
-A clear for a bank whose ``bank_rst_n`` is low is discarded, and the ring
-write completes at once. Such a bank returns no credit, so a held clear
-would keep the ring waiting until the next core reset. Dispatch takes one
+A clear is discarded at its access, and the ring write completes there like
+any other, when its bank has returned no credit to ``u_control`` since its
+``bank_rst_n`` last rose, or for banks 4 to 7 while the clamps are on. Such
+a bank sends no credit that could take the clear, so a held clear would
+keep the ring waiting until the next core reset. A bank without credits is
+in reset, initializing, or lost its credits in the clamps after its
+initialization, and its records are zero or will be before any update. Dispatch takes one
 clear for each rise of ``clear_valid``, and the ring handshake keeps
 ``clear_valid`` low for several cycles between two clears.
 
@@ -570,9 +574,11 @@ egress handshake. ``u_control`` computes it as the AND of two terms:
   egress transfers of north beats, is zero. This covers the banks, the
   column merges, the collector and the egress register.
 
-The count is held at zero while ``CONTROL`` holds the north row in reset.
-A host that resets the row before it is idle loses the updates in it, and
-the count would otherwise never return to zero.
+While ``CONTROL`` holds the north row in reset, the part of the count that
+lies in banks 4 to 7 and their column merge buffers is held at zero. Beats
+already past the column merges are counted until their egress transfer. A
+host that resets the row before it is idle loses the updates in it, and the
+count would otherwise never return to zero.
 
 Resets
 ------
@@ -586,8 +592,9 @@ The core reset clears all ``clk`` flip-flops, including the control values,
 and so returns the slice to four-bank mode with the clamps on and banks 4 to
 7 in reset. Through the ``bank_rst_n`` registers it also resets all banks,
 which then initializes its records. The core reset also reaches the ring
-half through a two-stage ``ccu_sync`` in ``ring_clk`` that asserts at once.
-The ring half then withdraws its request and marks frames refused until the
+half through a two-stage ``ccu_sync`` in ``ring_clk`` that asserts at once,
+followed by one plain ``ring_clk`` flip-flop, so that the ring node sees the
+reset change only at ``ring_clk`` edges. The ring half then withdraws its request and marks frames refused until the
 core has left reset. After the reset the core half accepts a request only
 after it has seen the request low, so a write that was in progress is never
 executed again.
@@ -597,12 +604,14 @@ handshake. A request already raised either completes in the core or never
 starts, and no control value changes. After the ring reset the ring half
 raises no request until it sees the acknowledge low.
 
-Both clocks must run while either reset is low. The minimum length of 50 ns
-for each reset is derived as follows:
+Both clocks must run while either reset is low. The minimum length of each
+reset, five ``ring_clk`` cycles and 43 ``clk`` cycles (50 ns at 850 and
+100 MHz), is derived as follows:
 
 * For the core reset, the ring half must see the reset and withdraw its
-  request before the core leaves reset. The ring half's synchronizer and
-  request register take up to two ``ring_clk`` cycles (20 ns), and the
+  request before the core leaves reset. The flip-flop behind the ring
+  half's synchronizer and the request register take up to two ``ring_clk``
+  cycles (20 ns), and the
   withdrawn request then needs two ``clk`` cycles (2.4 ns) to reach the core
   half. The core pipeline's synchronous resets need only a few ``clk``
   cycles beyond that.
