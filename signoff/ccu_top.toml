@@ -70,10 +70,11 @@ what = "constant_output"
 names = ["egress_data[134]", "egress_data[135]"]
 reason = "bits 135:134 of an egress beat are zero by the interface"
 
-# crossings (drafts: confirm against crossings/unlisted.toml of the first whole run)
+# crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
+to = ["u_reset.u_core_sync.*", "u_reset.u_ring_sync.*", "u_reset.u_core_to_ring_sync.*"]
 modes = ["eight_bank", "four_bank"]
 reason = "both resets assert asynchronously and release through the two-flip-flop synchronizers of the reset unit"
 
