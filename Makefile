@@ -149,7 +149,9 @@ bench:
 	$(CHECKS) \
 	  "bench-top=signoff run signoff/ccu_top.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_top" \
 	  "bench-bank=signoff run signoff/ccu_bank.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_bank" \
-	  "ring-chain=$(MAKE) -C tests ring_chain"
+	  "ring-chain=$(MAKE) -C tests ring_chain" \
+	  "reset-crossing=$(MAKE) -C tests reset_crossing" \
+	  "reset-crossing-bad=$(MAKE) -C tests reset_crossing_bad"
 
 test: bench
 
@@ -158,6 +160,8 @@ ci:
 	  "bench-top=signoff run signoff/ccu_top.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_top" \
 	  "bench-bank=signoff run signoff/ccu_bank.toml $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/ci/bench_bank" \
 	  "ring-chain=$(MAKE) -C tests ring_chain" \
+	  "reset-crossing=$(MAKE) -C tests reset_crossing" \
+	  "reset-crossing-bad=$(MAKE) -C tests reset_crossing_bad" \
 	  "documents=for f in doc/*.rst runs/*.rst; do /usr/bin/python3 -m docutils --halt=warning $$f > /dev/null || exit 1; done" \
 	  "flow-bank=$(MAKE) place-bank" \
 	  "floorplan-check-bank=$(MAKE) check-bank" \

@@ -224,7 +224,9 @@ The first two rows come from the Murphi models, whose counterexamples
 changed the specification. The third is the size correction after the
 first synthesis and placement, which changed the architecture's planned
 figures and was reviewed in the same way. The fourth follows the setup miss
-of top run 9 and changes the staging front's RTL after its freeze.
+of top run 9 and changes the staging front's RTL after its freeze. The last
+three are faults of the signed-off top found with inputs that the
+specification allows, and each changes the RTL of ``ccu_top``.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +296,56 @@ of top run 9 and changes the staging front's RTL after its freeze.
      - fixed in RTL, equivalence and bench pass. Top run 11b meets setup at
        SS in every mode in signoff ``slack``, and flat with the partitions at
        +18.5 ps, the stall path from ``u_bank_4/req_credit`` included.
+   * - R23
+     - After ``CONTROL`` = 0x2 (clamps on, north row released), a ``CLEAR``
+       for bank 5 waits for a credit that the clamps stop, and the ring write
+       never returns. After the documented power-down steps with the clamps
+       on, the ninth clear for one north bank hangs the same way once the
+       eight credits in dispatch are used. R19 was fixed for a bank held in
+       reset only.
+     - high
+     - A clear is discarded at its access, and its write completes there,
+       when its bank has returned no credit since its reset or sits behind
+       the clamps. A bank without credits zeroes its records in its
+       initialization and takes no update before its credits arrive.
+     - fourbank (a clear after a release under the clamps, ten clears with
+       the clamps on after power-down, each frame against the frame time of
+       a register write, and a ring reset with a write after it),
+       ring_reset (clears that wait for a credit under egress back-pressure,
+       two of them withdrawn by a ring reset, each followed by a write that
+       must execute)
+     - passes on the mended RTL, fails on the RTL before it
+   * - R24
+     - A ``CONTROL`` write that holds the north row in reset takes effect at
+       its access edge x, but ``bank_rst_n`` fell one edge later and the
+       staging order read the credit count one edge later again, so entries
+       for banks 4 to 7 that left staging at x+1 and x+2 were lost instead of
+       waiting for the release.
+     - medium
+     - ``bank_rst_n`` and dispatch's credit counts take the new value of
+       bit 2 in the access cycle, so they change at edge x with the
+       register. The idle count and the initialized flags follow the same
+       value.
+     - fourbank (one north event accepted at each of eight edges around the
+       access edge, judged at egress against the model after the release)
+     - passes on the mended RTL, fails on the RTL before it
+   * - R25
+     - ``rst_n`` clears the synchronizer into ``ring_clk`` at once, and the
+       ring node sampled its output in several flip-flops without reset.
+       Falling within the setup window of the edge that leaves ``RAISE``,
+       the reset can resolve ``request`` high with the node in ``SEND``, and
+       the request then stays high, so every later frame hangs until a
+       reset. The crossing check did not flag it because the reset entry of
+       the sign-off configuration covered every path from ``rst_n``.
+     - high
+     - One plain ``ring_clk`` flip-flop follows the synchronizer, so the node
+       sees the core reset only at ``ring_clk`` edges, and the node withdraws
+       its request in every state while the core is in reset. The reset entry
+       names the synchronizers as its only destinations.
+     - reset crossing bench (``make -C tests reset_crossing``, which deposits
+       the divergent outcome when ``core_active`` changes just before an
+       edge, with its bad case that undoes both parts of the fix). Signoff
+       ``crossings`` does not follow a reset through an asynchronous clear,
+       so it passes on the placed top with the new flip-flop and with it
+       bypassed alike.
+     - bench passes on the mended RTL and fails on the RTL before it

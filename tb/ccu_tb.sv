@@ -651,7 +651,7 @@ module ccu_tb;
     control_write(32'h1);
   endtask
 
-  task automatic power_down_north(bit spaced);
+  task automatic power_down_north(bit spaced, bit hold_reset = 1'b1);
     logic [31:0] status;
     bit idle;
     host_gap(spaced);
@@ -669,6 +669,9 @@ module ccu_tb;
     end
     host_gap(spaced);
     control_write(32'h2);
+    if (!hold_reset) begin
+      return;
+    end
     host_gap(spaced);
     control_write(32'h6);
   endtask
@@ -1332,8 +1335,81 @@ module ccu_tb;
       end
       window_value = value;
     end
+    for (int hold = 300; hold < 304; hold++) begin
+      starved_clear(hold, 1'b0);
+    end
+    starved_clear(1000, 1'b1);
+    starved_clear(1001, 1'b1);
     drain();
     final_counters("ring reset");
+  endtask
+
+  // A CLEAR write for a bank without credits, with the egress held for hold cycles. The write returns
+  // once the clear has left dispatch, and its clear gives one beat. A ring reset can withdraw the
+  // request instead, and the acknowledge of the clear must then not go to the next frame.
+  task automatic starved_clear(int hold, bit abandon);
+    int bank;
+    int connection;
+    int burst[$];
+    logic [31:0] value;
+    logic [55:0] reply;
+    bit returned;
+    longint first_edge;
+
+    traffic_on = 1'b0;
+    drain();
+    reg_write(WINDOW, 32'd0);
+    bank = $urandom_range(7);
+
+    // egress held until the bank has no credit left
+    while (burst.size() < 40) begin
+      connection = fresh_connection(bank);
+      if (!(connection inside {burst})) begin
+        burst.push_back(connection);
+      end
+    end
+    do begin
+      connection = fresh_connection(bank);
+    end while (connection inside {burst});
+    ready_low_left = hold;
+    foreach (burst[i]) begin
+      push_event(0, burst[i]);
+    end
+    wait_cycles(150);
+    model.request_clear(connection);
+
+    if (!abandon) begin
+      reg_write(CLEAR, connection);
+      if (ready_low_left != 0) begin
+        fail($sformatf("a CLEAR write for bank %0d returned while the bank had no credit", bank));
+      end
+      drain();
+      return;
+    end
+
+    // ring reset four ring cycles after the request rose
+    first_edge = frame_first_edge;
+    fork
+      ring_access(8'd0, 1'b1, CLEAR, 32'(connection), 1'b0, 30, returned, reply);
+      begin
+        wait (frame_first_edge != first_edge);
+        wait (ring_cycle == frame_first_edge + 12);
+        align_to_ring(0);
+        assert_resets(1'b0, 1'b1);
+      end
+    join
+    if (returned) begin
+      fail($sformatf("a CLEAR write for bank %0d returned although a ring reset withdrew its request", bank));
+    end
+
+    // the next write waits for the clear and is then executed
+    if (ready_low_left == 0) begin
+      fail("the egress was released before the write that follows the abandoned clear");
+    end
+    value = 32'($urandom_range(40, 1));
+    reg_write(WINDOW, value);
+    expect_register(WINDOW, value, "write after a ring reset that abandoned a clear");
+    drain();
   endtask
 
   // rst_n alone, and both resets together, in each ring cycle of a write
@@ -1736,6 +1812,188 @@ module ccu_tb;
     final_counters("random");
   endtask
 
+  // an executed frame is back after 18 + m ring cycles, where m counts the ring cycles that the three
+  // clk cycles of the access span
+  function automatic int executed_round_trip();
+    return 18 + int'($ceil(3.0 * clk_period / 10.0));
+  endfunction
+
+  // a clear behind the clamps is discarded at its access and returns like a register write
+  task automatic clamped_clear(int connection, int bound, string what, output bit returned);
+    logic [55:0] reply;
+    ring_access(8'd0, 1'b1, CLEAR, 32'(connection), 1'b0, 100, returned, reply);
+    if (!returned) begin
+      fail($sformatf("%s: CLEAR write for connection %0d (bank %0d) did not return in 100 ring cycles, bound %0d",
+                     what, connection, connection % 8, bound));
+    end else if (!reply[15]) begin
+      fail($sformatf("%s: CLEAR write for connection %0d returned without done", what, connection));
+    end else if (round_trip > bound) begin
+      fail($sformatf("%s: CLEAR write for connection %0d returned after %0d ring cycles, bound %0d",
+                     what, connection, round_trip, bound));
+    end
+  endtask
+
+  task automatic test_clamped_clear();
+    int bound;
+    int bank;
+    int connections[$];
+    int connection;
+    bit returned;
+    logic [55:0] reply;
+
+    bound = executed_round_trip();
+    bring_up();
+
+    // north row released under the clamps after a core reset
+    control_write(32'h2);
+    wait_cycles(1000);
+    clamped_clear(12'h075, bound, "released under the clamps", returned);
+    if (returned) begin
+      $display("clear of connection %0d under the clamps returned after %0d ring cycles", 12'h075, round_trip);
+    end
+
+    // minimum-length ring reset, then a CONTROL write
+    align_to_ring(0);
+    assert_resets(1'b0, 1'b1);
+    wait_ring(100.0);
+    ring_access(8'd0, 1'b1, CONTROL, 32'h6, 1'b0, 100, returned, reply);
+    if (!returned || !reply[15]) begin
+      fail("after a 50 ns ring reset a write of CONTROL = 6 did not return done in 100 ring cycles");
+      bring_up();
+    end else begin
+      model.eight_bank = 1'b0;
+      model.north_reset = 1'b1;
+      for (int north = 4; north < 8; north++) begin
+        model.reset_bank(north);
+      end
+    end
+
+    // power-down steps 1 to 3 after eight-bank traffic, then ten clears for one north bank
+    power_up_north(1'b0);
+    wait_initialized(8'hFF);
+    start_traffic(KIND_UNIFORM, 100);
+    wait_cycles(600);
+    drain();
+    power_down_north(1'b0, 1'b0);
+    bank = 4 + $urandom_range(3);
+    while (connections.size() < 10) begin
+      connection = fresh_connection(bank);
+      if (!(connection inside {connections})) begin
+        connections.push_back(connection);
+      end
+    end
+    foreach (connections[i]) begin
+      clamped_clear(connections[i], bound, $sformatf("clamps on after power-down, clear %0d of 10", i + 1), returned);
+      if (!returned) begin
+        return;
+      end
+    end
+    $display("ten clears for bank %0d with the clamps on returned within %0d ring cycles", bank, bound);
+
+    // the row's reset zeroes every record, so events land on zero records
+    control_write(32'h6);
+    power_up_north(1'b0);
+    wait_initialized(8'hFF);
+    foreach (connections[i]) begin
+      push_event($urandom_range(3), connections[i]);
+    end
+    drain();
+    final_counters("clamped clear");
+  endtask
+
+  // edge named relative to the access edge x of the CONTROL write
+  function automatic string edge_name(longint relative);
+    if (relative == 0) begin
+      return "x";
+    end
+    return $sformatf("x%s%0d", (relative > 0) ? "+" : "-", (relative > 0) ? relative : -relative);
+  endfunction
+
+  // One north event at window 0 is accepted at edge x + offset of a write of CONTROL = 5. Its entry
+  // leaves staging four edges after that, and it is lost if it leaves at x or earlier.
+  task automatic north_reset_trial(int offset);
+    int connection;
+    longint first_edge;
+    longint clk_edge;
+    longint access_edge;
+    longint leave_edge;
+    real request_time;
+    real span;
+    bit lost;
+    string outcome;
+
+    connection = fresh_connection(4 + $urandom_range(3));
+    probe_connection = connection;
+    probe_accept = -1;
+    probe_beat = -1;
+    access_edge = -1;
+    first_edge = frame_first_edge;
+    fork
+      control_write(32'h5);
+      begin
+        // the request rises at ring edge 8 of the frame, and the access is at the third clk edge after it
+        wait (frame_first_edge != first_edge);
+        wait (ring_cycle == frame_first_edge + 7);
+        request_time = $realtime + 10.0;
+        @(posedge clk);
+        span = (request_time - $realtime) / clk_period;
+        #0.1;
+        clk_edge = cycle;
+        if (span - $floor(span) < 0.0005 || span - $floor(span) > 0.9995) begin
+          fail("the request rises on a clk edge, so its access edge is not defined");
+        end
+        access_edge = clk_edge + longint'($floor(span)) + 3;
+        push_event(int'(access_edge + offset - clk_edge - 1), connection);
+      end
+    join
+    wait_cycles(100);
+
+    if (probe_accept != access_edge + offset) begin
+      fail($sformatf("north event accepted at edge %0d, planned %0d", probe_accept, access_edge + offset));
+    end
+    leave_edge = probe_accept + 4;
+    lost = leave_edge <= access_edge;
+    if (probe_beat >= 0) begin
+      fail($sformatf("the event accepted at edge %s left the egress while the north row was held in reset",
+                     edge_name(offset)));
+    end
+    if (lost) begin
+      void'(model.lose_north());
+    end
+
+    // release and drain
+    control_write(32'h1);
+    wait_initialized(8'hFF);
+    for (int i = 0; i < 300 && probe_beat < 0; i++) begin
+      @(posedge clk);
+    end
+    if (lost) begin
+      outcome = "lost";
+    end else if (probe_beat < 0) begin
+      fail($sformatf("the event accepted at edge %s, still staged at edge x since it leaves at %s, was lost",
+                     edge_name(offset), edge_name(leave_edge - access_edge)));
+      void'(model.lose_north());
+      outcome = "lost";
+    end else begin
+      outcome = "applied after the release";
+    end
+    $display("north reset at edge %0d: event for connection %0d accepted at %s, leaves staging at %s: %s", access_edge,
+             connection, edge_name(offset), edge_name(leave_edge - access_edge), outcome);
+    probe_connection = -1;
+    drain();
+  endtask
+
+  task automatic test_north_reset_edge();
+    bring_up();
+    power_up_north(1'b0);
+    wait_initialized(8'hFF);
+    reg_write(WINDOW, 32'd0);
+    for (int offset = -6; offset <= 1; offset++) begin
+      north_reset_trial(offset);
+    end
+    final_counters("north reset edge");
+  endtask
+
   // run
   bit test_known = 1'b0;
 
@@ -1792,6 +2050,8 @@ module ccu_tb;
     if (test_name == "fourbank") begin
       test_known = 1'b1;
       test_fourbank();
+      test_clamped_clear();
+      test_north_reset_edge();
       finish_run();
     end
   end

@@ -41,3 +41,45 @@ front_equivalence_bad:
 	! (cd $(EQUIVALENCE)/front_bad && sby -f front.sby entries_20) > $(EQUIVALENCE)/front_bad.log 2>&1
 	test -f $(EQUIVALENCE)/front_bad/front_entries_20/FAIL
 	grep -q "failed assertion front_equivalence.ports_equal" $(EQUIVALENCE)/front_bad.log
+
+# core reset against the ring_clk edges, on the current RTL and with both parts of its fix undone
+FLOW_HOME ?= /opt/orfs/flow
+CROSSING := $(ROOT)/build/tests/reset_crossing
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_GROUPS := SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101
+UNHELD := $(ROOT)/tests/cases/ccu_reset_unheld_core_reset.sed
+
+# The kit has simulation models in RVT only, and the flavours differ only in timing, so the models are
+# renamed to the LVT cells of the RTL.
+define build_crossing
+	test -d $(CELLS)
+	mkdir -p $(1)/cells
+	$(foreach group,$(CELL_GROUPS),sed -E 's/(_ASAP7_75t_)R\b/\1L/g' $(CELLS)/asap7sc7p5t_$(group).v > $(1)/cells/$(group).v &&) true
+	verilator --binary --timing -j 4 -Wno-fatal --top-module reset_crossing_tb --Mdir $(1)/obj -o reset_crossing \
+		$(2) $(ROOT)/tests/fakeram_256x64.sv $(addprefix $(1)/cells/,$(addsuffix .v,$(CELL_GROUPS))) \
+		$(ROOT)/tests/reset_crossing_tb.sv > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
+	$(1)/obj/reset_crossing | tee $(1)/run.log
+endef
+
+.PHONY: reset_crossing reset_crossing_bad
+
+reset_crossing:
+	rm -rf $(CROSSING)/current
+	$(call build_crossing,$(CROSSING)/current,$(wildcard $(ROOT)/rtl/*.sv))
+	grep -qx "RESET CROSSING PASS" $(CROSSING)/current/run.log
+	! grep -q "RESET CROSSING FAIL" $(CROSSING)/current/run.log
+
+# bad input: the ring node samples the core reset straight from its synchronizer and keeps its
+# request in reset, so a deposit fires between ring_clk edges and the read after the reset never returns
+reset_crossing_bad:
+	rm -rf $(CROSSING)/unheld
+	mkdir -p $(CROSSING)/unheld/rtl
+	cp $(ROOT)/rtl/*.sv $(CROSSING)/unheld/rtl/
+	sed -i -f $(UNHELD) $(CROSSING)/unheld/rtl/ccu_reset.sv $(CROSSING)/unheld/rtl/ccu_ring_node.sv
+	! cmp -s $(ROOT)/rtl/ccu_reset.sv $(CROSSING)/unheld/rtl/ccu_reset.sv
+	! cmp -s $(ROOT)/rtl/ccu_ring_node.sv $(CROSSING)/unheld/rtl/ccu_ring_node.sv
+	$(call build_crossing,$(CROSSING)/unheld,$(CROSSING)/unheld/rtl/*.sv)
+	grep -q "deposited request 1 and state SEND" $(CROSSING)/unheld/run.log
+	grep -q "read of WINDOW after the core reset did not return" $(CROSSING)/unheld/run.log
+	grep -q "^RESET CROSSING FAIL" $(CROSSING)/unheld/run.log
+	! grep -qx "RESET CROSSING PASS" $(CROSSING)/unheld/run.log
