@@ -26,7 +26,7 @@ TOP_ENV := TOP_PLATFORM_DIR=$(TOP_PLATFORM) TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
   TOP_REPORTS=$(TOP)/reports \
   TOP_BANK_POWER=$(TOP_VIEWS)/ccu_bank_power_SS.rpt
 
-.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top eco-top gds-top route-map-top pins-top-bad ir-top ir-final-top ir-final-top-bad \
+.PHONY: views-top synth-top floorplan-top bumps-top pdn-top scan-top place-top cts-top route-grt-top route-top eco-top gds-top route-map-top pins-top-bad ir-top ir-final-top ir-final-top-bad ports-top \
   picture-top image-top early-top clean-top
 
 # partition views, one session a corner, from the bank's SDC less its driving cell
@@ -109,15 +109,22 @@ route-top: route-grt-top
 	  openroad -exit -no_init -threads $(TOP_ROUTE_CORES) -log $(TOP)/logs/7_route.log flow/ccu_top/detail.tcl
 
 # ECO on the routed top: clock driver sizing, slew, hold at three corners and setup on the extracted
-# layout, routed again where cells or connections changed
-eco-top: route-top
+# layout, routed again where cells or connections changed, then setup margin on the ingress paths for
+# the flat timing check by threshold-voltage swaps
+ports-top: route-top
+	$(STAGE) $(TOP)/7_3_ports.odb $(TOP)/7_2_eco.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/common/extract.tcl \
+	  flow/ccu_top/vt_swap.tcl flow/ccu_top/ports.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_2_eco.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/7_3_ports.odb \
+	  $(OPENROAD) -log $(TOP)/logs/7_3_ports.log flow/ccu_top/ports.tcl
+
+eco-top: ports-top
 
 # the partitions' GDS is merged in, and the fakeram stays an empty cell
 TOP_GDS_LIBS := $(BANK_GDS_LIBS) $(BANK)/ccu_bank.gds
 
 gds-top: eco-top
-	$(STAGE) $(TOP)/8_final.odb $(TOP)/7_2_eco.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/finish.tcl -- \
-	  env $(TOP_ENV) TOP_START=$(TOP)/7_2_eco.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/8_final.odb TOP_DIR=$(TOP) \
+	$(STAGE) $(TOP)/8_final.odb $(TOP)/7_3_ports.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/ccu_top/finish.tcl -- \
+	  env $(TOP_ENV) TOP_START=$(TOP)/7_3_ports.odb TOP_SDC=$(TOP_SDC) TOP_RESULT=$(TOP)/8_final.odb TOP_DIR=$(TOP) \
 	  $(OPENROAD) -log $(TOP)/logs/8_final.log flow/ccu_top/finish.tcl
 	$(STAGE) $(TOP)/ccu_top.gds $(TOP)/8_final.def $(TOP)/klayout.lyt $(TOP_GDS_LIBS) -- \
 	  env GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=ccu_top -rd in_def=$(TOP)/8_final.def \
