@@ -26,7 +26,7 @@ ccu_top,bench_stage_entries,20
 ccu_top,cell_area_um2,8331.08
 ccu_top,core_area_um2,99585.7
 ccu_top,die_area_um2,99585.7
-ccu_top,excepted_endpoints,4164
+ccu_top,excepted_endpoints,6420
 ccu_top,exceptions,17
 ccu_top,hold_slack_ns,0.004997
 ccu_top,max_delays_ns,1.176
@@ -35,4 +35,4 @@ ccu_top,power_mw,114.684
 ccu_top,setup_slack_ns,0.020437
 ccu_top,synth_cells,38572
 ccu_top,timed_endpoints,67838
-ccu_top,wire_length_um,624227
+ccu_top,wire_length_um,551083
