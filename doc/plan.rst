@@ -465,6 +465,12 @@ from its estimated wire, so a buffer whose routed net still reads over the
 slew limit on the extraction is split into two buffers that share its
 loads, as a clock driver is.
 
+A last ECO stage at the top gives every path from the ingress ports 40 ps
+of setup at SS, by threshold-voltage swaps that keep every wire, while each
+swapped cell keeps 2 ps of hold. Flat timing counts the ingress budget from
+the mean clock arrival over all registers, the partitions' included, which
+lay 31.6 ps after the top's own mean in top run 21.
+
 On the global routes the top buffers every wire over 150 um, because the
 request bus from dispatch spans the eight partitions (350 um) and the slew
 repair alone left its drivers over the 320 ps limit.

@@ -55,9 +55,16 @@ top 17   global route from top run 16's tree; stopped      0.007   0.000   -0.00
 top 18   GDS, one ECO round, whole sign-off run (PASS)     0.001   0.000   0.005   0         0    8,369, die 431.9 x 230.6       `ccu_top_run17.rst`_
 top 19   top run 18 routed, ECO by swaps, sign-off (PASS)  0.001   0.000   0.002   0         0    8,360, die 431.9 x 230.6       `ccu_top_run19.rst`_
 top 20   make signoff, clean checkout (SIGNOFF PASS)       0.001   0.000   0.002   0         0    8,360, die 431.9 x 230.6       `ccu_top_run19.rst`_
+bank 15  GDS on a new machine, figures as bank run 12      0.181   0.000   0.001   0         0    1,755, die 101.5 x 84.8        `ccu_top_run21.rst`_
+top 21a  mended RTL, GDS, sign-off (FAIL on record)        0.005   0.000   0.003   0         0    8,438, die 431.9 x 230.9       `ccu_top_run21.rst`_
+top 21   21a with the ingress ECO, sign-off (PASS)         0.028   0.000   0.003   0         0    8,438, die 431.9 x 230.9       `ccu_top_run21.rst`_
 =======  ================================================  ======  ======  ======  ========  ===  =============================  ============================
 
-Bank run 12 and top run 19 are the current state. Top run 19 is top run
+Bank run 15 and top run 21 are the current state. Top run 21 is the top
+after the RTL mends of review rows R23 to R25, built by ``make signoff``
+from an empty build folder, with the ingress ECO stage added after its
+first sign-off (`ccu_top_run21.rst`_). Before them, bank run 12 and top
+run 19 were the current state. Top run 19 is top run
 18's detailed route with the ECO that repairs by threshold-voltage swaps,
 and its row gives sign-off's figures (`ccu_top_run19.rst`_). Top run 20 is
 ``make signoff`` on a clean checkout of commit 30d0b8a, which gave SIGNOFF
@@ -167,3 +174,4 @@ each seen to fail once on the inputs in ``tests/cases/``, as recorded in
 .. _ccu_top_run16.rst: ccu_top_run16.rst
 .. _ccu_top_run17.rst: ccu_top_run17.rst
 .. _ccu_top_run19.rst: ccu_top_run19.rst
+.. _ccu_top_run21.rst: ccu_top_run21.rst

@@ -11,7 +11,7 @@ on four banks. Configuration and counters sit on an 8-bit register ring in
 `ring_clk`. The implementation is ASAP7, with OpenROAD-flow-scripts for
 synthesis and the project's own Tcl stages after it.
 
-![ccu_top routed, top run 16 with its ECO (make image-top): the spine between the two rows of partitions](runs/ccu_top_routed_16.png)
+![ccu_top routed, top run 21 (make image-top): the spine between the two rows of partitions](runs/ccu_top_routed_21.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), integration notes (`doc/integration.rst`) and
@@ -19,106 +19,87 @@ the review table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is signed off: one `make signoff` run on a clean checkout of
-commit 30d0b8a, with an empty build folder, gave SIGNOFF PASS for
-`ccu_bank` (28 checks) and for `ccu_top` (29 checks), and every own check
-passed in it (flat timing, clock slew, scan flush, both reset
+The design is signed off on bank run 15 and top run 21. `make signoff` at
+commit 0c04cd1 gave SIGNOFF PASS for `ccu_bank` (29 checks) and every own
+check passed in it (flat timing, clock slew, scan flush, both reset
 simulations, clamp simulation, level metrics, UPF read and both IR
-checks). It took 5 h 3 min on this machine with no ECO round of routing,
-and it built bank run 12 and top run 19 again exactly (top run 20, record
-`runs/ccu_top_run19.rst`). The checkout had no lock beside it, so
-sign-off's `lock` check was not applicable there. The limits in
-`signoff/` are the lock's copies, and top run 19's sign-off run, made
-where the lock is, passed its `lock` check. The table
-below takes its figures from that run. Earlier runs follow. `ccu_bank` gives SIGNOFF PASS
-on bank run 12 (the flow at commit e8de354; figures in `runs/signoff.csv`),
-and `signoff run --release` on the same build also gives SIGNOFF PASS (29
-checks, 15 minutes on 4 cores). Its sign-off configuration has since named
-the project's SRAM model and gained a partition bench run. Only `bench`,
-`gatesim` and `mutants` were run again with the model, and `bench` and
-`mutants` again after the added run, and all passed. Bank run 13, built
-with the partition's ECO in the route session, is identical to bank run 12
-in DEF, SPEF and netlist, and so is bank run 14, built from scratch at
-commit 0a63e69 with the partition routed on 14 threads.
+checks). Its top sign-off run failed only `record`, on two figures that the
+mended RTL moved. These were renewed with `--record` (commit 730d89c), and
+the top's whole sign-off run on the same build then gave SIGNOFF PASS (30
+checks). A clean clone of 730d89c passed `.ci/run` with an empty HOME, 13
+of 13 checks in 804 s.
 
-`ccu_top` gives SIGNOFF PASS on top run 16 (record
-`runs/ccu_top_run17.rst`), 29 checks passed in a whole run of 62 minutes
-on 8 cores beside the own checks, with the sign-off configuration of
-commit 95fe66d. Top run 16 is the top built from
-synthesis at commit 59e2abf on bank run 12's views, in one `make` call of
-5 h 27 min to GDS with one ECO round (record `runs/ccu_top_run16.rst`).
-The global route stage on main has changed since (commits 5dca8e0 and
-b6d0b23), so main would not build top run 16 again.
-Setup and hold are met in every mode at every corner (+20.4 ps setup at
-SS, hold +21.9 ps at SS, +12.0 ps at TT and +5.0 ps at FF), and the clock
-slew at every tree pin is at most 54.2 ps at SS (own check). The slew
-limit is met with 3.9 ps to spare at SS (316.1 ps at `_38126_/A2`).
+Three faults of `ccu_top`, found with inputs that the specification
+allows, were mended in its RTL after the last sign-off (review table rows
+R23 to R25, record `runs/ccu_top_run21.rst`):
 
-Top run 15, the top signed off before it (+13.8 ps setup at SS, hold +5.0
-ps at FF), also gives SIGNOFF PASS under `signoff run --release` (30
-checks, 101 minutes on 5 cores). That release run was not repeated on top
-run 16.
+- A `CLEAR` for a north bank that can return no credit (clamps on, or
+  released under the clamps) held the register ring for ever. Such a clear
+  is now discarded at its access.
+- A `CONTROL` write that holds the north row in reset reached dispatch two
+  edges late, so two more staged entries were lost. `bank_rst_n` and the
+  dispatch credit counts now change at the access edge.
+- The core reset reached the ring node's flip-flops between `ring_clk`
+  edges and could leave its request high. One more `ring_clk` flip-flop
+  follows the synchronizer, and the node withdraws its request in every
+  state while the core is in reset.
 
-The own checks on top run 16 pass, flat timing with the partitions
-included (hold +0.8 ps at FF, at a scan input inside `u_bank_4`).
+Each has a test that fails on the RTL before the mend (commit 4a42694) and
+passes now: the `fourbank` and `ring_reset` bench runs, and a unit bench
+(`make -C tests reset_crossing`) that emulates the ring node's flip-flops
+resolving a late reset differently, with a bad case that undoes the mend.
+The specification now also states the port behaviour that a verifier had
+to guess (access edge, reset edges, clock range, clamps before idle).
 
-Top run 18, built by main's flow from top run 16's clock tree, also gives
-SIGNOFF PASS (29 checks, setup +1.1 ps at SS, hold +5.0 ps at FF), and
-its own checks other than IR pass, flat timing with no setup margin
-(0.0 ps at SS). Its first extraction missed hold by 6.3 ps at FF and
-started an ECO round of buffers and routing that took 80 minutes.
+The build folder was empty on a new machine, so `make signoff` at commit
+d412274 built the whole slice again: bank run 15 (the same figures as
+bank run 12, since the partition did not change) and top run 21. The
+partition took 20 min to GDS and the top 1 h 55 min from its views to GDS,
+with no ECO round of routing. Top run 21 passed
+every sign-off check but `record`, whose figures were top run 16's, and
+its own flat timing check missed setup at SS by 16.9 ps (22.7 ps in
+`four_bank`) on an ingress path. A new ECO stage after the route
+(`ports-top`, commit 0c04cd1) gives the paths from the ingress ports 40 ps
+at the top by threshold-voltage swaps, which keep every wire, because the
+flat check counts the port budgets from a clock arrival 31.6 ps later.
+The figures in the table below come from that `make signoff` call, and
+the top's last sign-off run gave the same. Each figure names its run.
 
-Top run 19 is top run 18's detailed route with the ECO of commit 30d0b8a,
-which repairs the first extraction's misses of hold and slew by
-threshold-voltage swaps before it routes anything. Twelve swaps cleared
-every miss, and no net was routed again (record `runs/ccu_top_run19.rst`).
-It gives SIGNOFF PASS (29 checks; setup +1.1 ps at SS, hold +24.3 ps at
-SS, +12.3 ps at TT and +1.7 ps at FF; worst slew pin 317.9 ps at SS), and
-every own check passes on it, IR included.
+Earlier sign-offs, each on its own build: bank run 12 and top run 19
+(`make signoff` on a clean checkout of 30d0b8a, SIGNOFF PASS at both
+levels in 5 h 3 min), top runs 15 and 16 (records `runs/ccu_top_run15.rst`
+to `runs/ccu_top_run17.rst`), and `signoff run --release` on bank run 12
+and top run 15.
 
-Figures below are sign-off's unless named otherwise.
-
-The RTL was frozen at commit 134538a and changed once after the freeze, in
-`rtl/ccu_front.sv` only: the staging buffer's hit select register drove the
-whole 120-bit read mux through three buffers, and top run 9 missed setup at
-SS by 51.3 ps on that path. The hit select now has one copy for the control
-logic and one for each record field group (review table R22). The bench,
-mutants and a sequential equivalence proof against the frozen RTL
-(`make -C tests front_equivalence`) pass on the change. The bench also
-changed: the four-bank run now powers the north row up in the wrong order,
-and a bench on the partition's ports checks its response outputs. The
-sign-off configurations now simulate the project's SRAM model, which checks
-the order of every macro access and can invert one stored bit on request,
-and every mutant is caught at both levels. A clean checkout of commit
-10f91ec passed `.ci/run` with an empty HOME in 38 minutes (11 checks
-passed, 0 failed), coverage and mutants included, at the lowest priority
-beside a detailed route on 14 threads. Each figure in the
-table names its run.
+The RTL was frozen at commit 134538a. It changed after the freeze in the
+staging buffer's hit select (R22, with a sequential equivalence proof
+against the frozen front, `make -C tests front_equivalence`, which passes
+again on the current front) and in the three mends above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` +0.0011 ns, flat with the partitions +0.0000 ns | `make signoff` at 30d0b8a (signoff `slack`, `make flat-timing`) |
-| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.0008 ns; `ccu_top` +0.0017 ns at FF, +0.0123 ns at TT and +0.0243 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0237 ns at SS | `make signoff` at 30d0b8a (signoff `slack`, `make flat-timing`) |
-| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 44.4 ps, own check 54.0 ps at SS | `make signoff` at 30d0b8a (signoff `clocks`, `make clock-slew`) |
-| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.167% (SRAMs at 3 mW each) | `make signoff` at 30d0b8a (signoff `ir` of `ccu_bank`) |
-| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.26%, `VDD_SW` 1.27%, `VSS` 1.12%, `VDD` at the four-bank peak 1.36% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes | `make signoff` at 30d0b8a (`make ir-final-top`, signoff `ir`) |
-| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.75%, `VDD_SW` 1.76%, `VSS` 1.61%, `VDD` at the four-bank peak 2.04% (estimates, SRAMs at their stated 3 mW) | `make signoff` at 30d0b8a (`make ir-maps`) |
-| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations after seven passes with no ECO round, every item of signoff `routing` and `drc` passes | `make signoff` at 30d0b8a (router, signoff `routing`, `drc`) |
-| Slew and capacitance | the kit's limits (0.32 ns slew) | `ccu_bank` worst slew 0.3082 ns; `ccu_top` worst slew 0.3179 ns at SS and 0.282 ns at FF, worst capacitance 15.86 fF against 23.04 fF | `make signoff` at 30d0b8a (signoff `electrical`) |
-| LVS and equivalence | pass | both levels pass (LVS traced from the GDS; the kit has no LVS deck) | `make signoff` at 30d0b8a (signoff `equiv`, `rtl`, `lvs`) |
-| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | `make signoff` at 30d0b8a (signoff `gatesim`) |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, setup slack not negative | `ccu_bank` +0.181 ns routed and extracted; `ccu_top` +0.0284 ns, flat with the partitions +0.0126 ns (`four_bank`) | `make signoff` at 0c04cd1 (signoff `slack`, `make flat-timing`) |
+| Hold at FF (and SS, TT) | not negative | `ccu_bank` +0.0008 ns; `ccu_top` +0.0026 ns at FF, +0.0128 ns at TT and +0.0170 ns at SS, flat with the partitions +0.0008 ns at FF and +0.0170 ns at SS | `make signoff` at 0c04cd1 (signoff `slack`, `make flat-timing`) |
+| Clocks | port skew within 5% of the period, clock pin slew at most 60 ps | `ccu_bank` port skew 11.8 ps, own check at every tree pin 57.9 ps at SS; `ccu_top` port skew 30.7 ps, own check 56.4 ps at SS | `make signoff` at 0c04cd1 (signoff `clocks`, `make clock-slew`) |
+| Static IR drop, partition's share at peak | 0.3% per rail | `VDD` 0.135%, `VSS` 0.167% (SRAMs at 3 mW each) | `make signoff` at 0c04cd1 (signoff `ir` of `ccu_bank`) |
+| Static IR drop, top's share at peak | 2.1% per rail | `VDD` 1.29%, `VDD_SW` 1.30%, `VSS` 1.12%, `VDD` at the four-bank peak 1.37% (the top's cells at sign-off's power on the workload run, the partitions' sign-off power, SRAMs at 3 mW); signoff `ir` passes (`VDD_SW` 1.34%) | `make signoff` at 0c04cd1 (`make ir-final-top`, signoff `ir`) |
+| Static IR drop, both levels summed, at 1.25 times the peak | 3% per rail | `VDD` 1.78%, `VDD_SW` 1.79%, `VSS` 1.61%, `VDD` at the four-bank peak 2.05% (estimates, SRAMs at their stated 3 mW) | `make signoff` at 0c04cd1 (`make ir-maps`) |
+| Routing and DRC | no marker, open or short; kit deck clean | `ccu_bank` 0 markers, opens, shorts and deck violations; `ccu_top` 0 router violations with no ECO round of routing, every item of signoff `routing` and `drc` passes | `make signoff` at 0c04cd1 (router, signoff `routing`, `drc`) |
+| Slew and capacitance | the kit's limits (0.32 ns slew) | `ccu_bank` worst slew 0.3082 ns; `ccu_top` worst slew 0.2906 ns at SS and 0.277 ns at FF, worst capacitance 17.53 fF against 23.04 fF | `make signoff` at 0c04cd1 (signoff `electrical`) |
+| LVS and equivalence | pass | both levels pass (LVS traced from the GDS; the kit has no LVS deck) | `make signoff` at 0c04cd1 (signoff `equiv`, `rtl`, `lvs`) |
+| Gate-level simulation | bench passes on both netlists from random and all-ones starts | `ccu_bank` 24 of 24; `ccu_top` 24 of 24 (with the project's SRAM model) | `make signoff` at 0c04cd1 (signoff `gatesim`) |
 | Ingress rate at peak load | at least 99.9% | 100.00% | bench run `test=workload` |
 | Eviction to the east edge, uncontended | at most 12 cycles | 12 (banks 0, 1, 4, 5), 11 (banks 2, 3, 6, 7) | bench run `test=latency` |
-| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.71% of routed cells, 18.91% with the partitions | `make signoff` at 30d0b8a (`make level-metrics`) |
+| SLVT share | at most 35% of cells | `ccu_bank` 27.2%; `ccu_top` 3.96% of routed cells, 18.87% with the partitions | `make signoff` at 0c04cd1 (`make level-metrics`) |
 | Partition utilization (cells and macros over core) | 53% at the floorplan | 53.1% placed, 56.0% routed | bank run 11 |
 | Channels between partitions | at most 10 um | 6 um | top floorplan |
-| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches | `make signoff` at 30d0b8a (`make scan-flush-full`) |
-| No control output unknown after reset | none | none unknown at either level | `make signoff` at 30d0b8a (`make reset-xsim-bank`, `make reset-xsim-top`) |
-| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,617 always-on state elements read every cycle | `make signoff` at 30d0b8a (`make clamp-xsim`) |
-| Placed cells | about 194,000 planned | 148,423 (8 x 12,028 routed partitions + 52,199 in the routed top), at `STAGE_ENTRIES` 20 | `make signoff` at 30d0b8a (`make level-metrics`) |
+| Scan shift through every chain | every bit through, north chains bit for bit | all 21 chains, 0 mismatches | `make signoff` at 0c04cd1 (`make scan-flush-full`) |
+| No control output unknown after reset | none | none unknown at either level | `make signoff` at 0c04cd1 (`make reset-xsim-bank`, `make reset-xsim-top`) |
+| Four-bank netlist with switched-bank outputs unknown | no unknown at an always-on flip-flop or port | none in 13,031 cycles through a power cycle of the north row (eight-bank traffic, power-down, four-bank traffic, power-up, eight-bank traffic), 20,618 always-on state elements read every cycle | `make signoff` at 0c04cd1 (`make clamp-xsim`) |
+| Placed cells | about 194,000 planned | 149,638 (8 x 12,028 routed partitions + 53,414 in the routed top), at `STAGE_ENTRIES` 20 | `make signoff` at 0c04cd1 (`make level-metrics`) |
 | SRAMs | 32 | 32 | |
-| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 20 of 20, `ccu_bank` 30 of 30 and 20 of 20 (with the partition bench; 29 and 19 by the top's bench alone) | `make signoff` at 30d0b8a (signoff `mutants`) |
-| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.38% of lines, 96.75% of branches (changed RTL); bank 100% and 98.41% | `make signoff` at 30d0b8a (signoff `coverage`) |
+| Bench mutants caught | 85% of 30, 70% of 20 in control logic | `ccu_top` 30 of 30 and 20 of 20, `ccu_bank` 30 of 30 and 20 of 20 (with the partition bench; 29 and 19 by the top's bench alone) | `make signoff` at 0c04cd1 (signoff `mutants`) |
+| RTL coverage (from RTL freeze, in CI) | 90% of lines and branches | top 99.69% of lines, 97.15% of branches; bank 100% and 98.41% | `make signoff` at 0c04cd1 (signoff `coverage`) |
 
 The planned 194,000 cells assumed about 22,000 cells a partition and 18,000
 in the top. The RTL maps to about 9,600 placed cells a partition (12,000
@@ -211,17 +192,42 @@ the planned total.
   and the project's own checks in one call, with the partition's sign-off
   beside the top's flow, and records each stage's wall time. Each own check
   was seen to fail on a bad input in `tests/cases/`.
+- The three faults of R23 to R25 are mended in the RTL, each with a test
+  that fails before the mend, and laid out again as top run 21. The reset
+  crossing entry of the top's sign-off configuration names the reset
+  unit's synchronizers as its only destinations.
+- The specification states the access edge and when counts land, the edge
+  at which each reset takes hold, the rise of `s_axis_tready` after a core
+  reset, the clock range and reset minimum, when a clear takes dispatch,
+  which clears are discarded, and what setting the clamps before the north
+  row is idle loses.
+- The ingress ECO stage (`ports-top`) gives the paths from the ingress ports
+  40 ps of setup at the top, so that flat timing, which counts the port
+  budgets from a later clock arrival, passes (+18.3 ps at SS in
+  `eight_bank`, +12.6 ps in `four_bank`).
 
 ### Open
 
-- The signed-off build passes with little to spare: setup
-  1.1 ps at SS, hold 1.7 ps at FF, and the worst slew pin 317.9 ps at SS
-  against 320 ps.
-- The slew limit is met with little to spare: 316.1 ps at SS against 320
-  ps on top run 16, at `_38126_/A2` on a functional net (top run 15: 316.2
-  ps at FF in the scan enable tree). On top run 16 no pin of the scan
-  enable tree read over the limit on the first extraction, since the
-  placement splits its nets above 40 loads.
+- Hold at FF is met with little to spare: 2.6 ps at the top (top run 21)
+  and 0.8 ps flat at a partition scan input.
+- Sign-off's `crossings` check does not follow a reset through an
+  asynchronous clear into the logic behind it (reset-domain crossings are
+  not judged), so it passes on the top with and without the flip-flop of
+  R25. That path rests on the reset crossing unit bench alone.
+- Weaknesses of the new tests: on the mended RTL the reset crossing bench's
+  deposit never fires, so the request's withdrawal in every state is not
+  exercised, and only one divergent outcome (request high in `SEND`) is
+  deposited. The north-reset test infers the access edge from the frame
+  timing and judges eight accept edges of one `CONTROL` value. A discarded
+  clear is told from a clear stopped at the clamps only by its frame time.
+- The `make signoff` call at 0c04cd1 was not made on a clean checkout: it
+  reused the stages that the call at d412274 had built from an empty build
+  folder and ran the new ECO stage, the finish and every check again. In
+  the call at d412274 the partition's sign-off read the testbench while it
+  was being edited, and was repeated.
+- The slew limit has been met with little to spare on earlier builds
+  (316.1 ps at SS against 320 ps on top run 16, 317.9 ps on top run 19).
+  Top run 21 reads 290.6 ps at SS.
 - Each ECO round of buffers and routing takes over an hour, because its
   detailed route sweeps the whole top in its first two passes (31 and 33
   minutes on top run 16), and a trial of the ECO in a session of its own
@@ -253,10 +259,8 @@ the planned total.
   views' readback (setup 48.2 ps apart at SS on top run 19), because the
   partition's Liberty view holds its check arcs as single values at an
   ideal input slew. On top run 13 their hold was 50.8 ps apart and failed.
-- Release 1.0 is not made. `runs/signoff.csv` still holds top run 16's
-  figures for `ccu_top`, `signoff run --release` has not been run on the
-  signed-off build, and the hand-off views were built from top run 19,
-  which is the same layout, not from the `make signoff` build.
+- `signoff run --release` has not been run on top run 21, and the
+  integration views (`make views`) were last built from top run 19.
 - The locked limits give planned sizes of 44,000 cells for `ccu_bank` and
   36,000 for `ccu_top`, against the requirements' estimates of about 22,000
   and 18,000 and the measured 9,600 and 38,600 synthesized. The size check
