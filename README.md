@@ -280,7 +280,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the bench with mutants and coverage at both levels, the two-node ring
-test, the document check, the `ccu_bank` flow through placement with its
+test, the reset crossing bench with its bad case, the document check, the `ccu_bank` flow through placement with its
 floorplan check and scan flush, and the early sign-off of both levels, and
 ends with a line of passed and failed checks.
 
